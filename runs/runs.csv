@@ -22,3 +22,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,fcb_top,global route,func,23.2,0,-99.5,7,,,,7 tracks over on 7 edges in the north channel
 008,fcb_top,final,func,5.1,0,-36.3,,0,,,hold rounds in func and scan_shift; epoch and scen_valid windows closed
 008,fcb_top,sign-off,all,-38.3,-3406,-41.8,,,,,setup at scen_data ports at SS; hold at epoch at FF; mutants 76.7%; crossings unlisted
+009,fcb_part,sign-off,all,35.4,,18.8,,0,,55350,whole run on the final RTL with --record: SIGNOFF PASS (28 passed)
