@@ -80,15 +80,27 @@ slow the edge at the read data registers on that leaf. ``ring_clk`` has a lighte
      - 306 ps
 
 At the top, ``clk`` climbs from its west pin into the north channel and runs east to the middle of the
-strip on a trunk of BUFx16f repeaters about 100 um apart, routed with a rule of double width and
-spacing. ``ring_clk`` takes a parallel trunk of BUFx6f. A tree is built from each trunk end and from the
-output of each clock gate. The builder balances a gate's own clock pin with the registers but not the
-branch behind it, and it places the partition pins for their insertion delay only roughly, so a
-balancing step follows. Every group of sinks (the registers on one leaf net, the registers behind one
-clock gate, each partition clock pin) is measured at SS, and BUFx4f delay buffers go ahead of each early
-group until it meets the latest. A partition pin aims at that arrival less the partition's insertion
-delay from its timing view, so that a top register and a partition register at either end of a boundary
-hop are clocked together.
+partition row on a trunk of BUFx16f repeaters about 150 um apart. From there a distribution of equal
+branches runs along the north channel: to the middle of partitions 0 to 3 and of 4 to 7, then to the
+middle of each pair, then to a tap above each partition's clock pin, with BUFx16f repeaters at most 185 um
+apart and the same count on every branch of a level. Trunk and distribution are routed with a rule of
+double width and spacing, and clock nets of the top use M5 to M7, so that their horizontal wires take
+M6. ``ring_clk`` takes a parallel trunk of BUFx6f to the middle and a tree from its end.
+
+Each ``clk`` tap drives its partition's clock pin and two heads: one for the top's registers nearest that
+partition, and one for its clock gates. The gates hang on their own head, not on the leaves of the
+register tree, because a gate's branch adds the gate and its own tree. Each gate is first moved to the
+middle of its registers, so that a drop register set above a far partition is clocked from that
+partition's tap. The tree builder builds the trees below the heads and behind the gates; a net of at
+most 16 sinks gets local buffers instead, one at the middle of each group of sinks that lies far from the
+driver, since the builder gives such a net a tree as deep as the strip is long.
+
+A balancing step follows, on global routes, since the placement estimate prices the trunk by its
+thinnest layer. Every group of sinks (the registers on one leaf net, the registers behind one clock gate,
+each partition clock pin) is measured at SS. A partition pin counts with the partition's insertion delay
+from its timing view, so that a top register and a partition register at either end of a boundary hop
+are clocked together. Where every group on a head is early, BUFx12f delay buffers go in at the head;
+what remains goes ahead of each early group as BUFx4f delay buffers, until every group meets the latest.
 
 Boundary clock phase
 --------------------

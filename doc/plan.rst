@@ -305,9 +305,9 @@ macros sit in the north corners and the delay-line macros in the south corners, 
 placed R0 or MY, with its pin edge facing the logic. Pins lie on M5 on the north and south edges and on
 M4 on the west and east edges.
 
-The top is a strip of 1,490.8 x 209.5 um (7.1 to 1). A west block 60 um wide holds the ring master, the
+The top is a strip of 1,490.8 x 213.8 um (7.0 to 1). A west block 60 um wide holds the ring master, the
 MBIST controller, the time base, the reset synchronizers and the scan select. The eight partitions stand
-in one row with channels of 11.66 um. A north channel carries the scenario and epoch spine, the BIST and
+in one row with channels of 11.66 um. A north channel of 24 um carries the scenario and epoch spine, the BIST and
 scan broadcast and the scan-out chain, and a south channel holds the alignment slices under their
 partitions. Partitions route on M1 to M6. The top routes on M1 to M7 and keeps M8 and M9 for power, so
 long horizontal top wiring stays in the channels.

@@ -6,7 +6,7 @@ read_sdc $sdc_file
 
 # outline
 # The partitions stand in one row east of a 60 um block for the top's own logic, with channels of at most
-# 12 um between them. A 20 um channel above carries the update and epoch spine, the broadcasts and the
+# 12 um between them. A 24 um channel above carries the update and epoch spine, the broadcasts and the
 # scan-out chain, and a 15 um channel below holds the alignment slices. Partition origins lie on a grid of
 # 1.728 um in x and 8.64 um in y, where the rows and the M4 to M7 tracks of both levels meet, so that the
 # partition's own tracks and rows continue those of the top.
@@ -16,7 +16,7 @@ set part_master [[ord::get_db] findMaster fcb_part]
 set part_width [expr {double([$part_master getWidth]) / $dbu}]
 set part_height [expr {double([$part_master getHeight]) / $dbu}]
 set west_block 60.0
-set north_channel 20.0
+set north_channel 24.0
 set south_channel 15.0
 set pitch [expr {floor(($part_width + 12.0) / 1.728) * 1.728}]
 set margin 2.16

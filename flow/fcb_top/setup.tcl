@@ -5,8 +5,9 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constrai
 
 # layers
 # Signals use M2 to M7, and M7 is the only free layer over the partitions. M8 and M9 carry the supply mesh.
+# Clock nets run on M5 to M7, so their horizontal wires take M6, the least resistive layer in the channels.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 source flow/platform.tcl
 
