@@ -144,7 +144,8 @@ check-arrival: $(CELL_MODELS)
 check-floorplan: LAYOUT_THREADS = 4
 check-floorplan:
 	mkdir -p $(CHECKS)/fcb_part $(CHECKS)/fcb_top
-	rm -f $(CHECKS)/fcb_part/floorplan.log $(CHECKS)/fcb_top/floorplan.log
+	rm -f $(CHECKS)/fcb_part/floorplan.log $(CHECKS)/fcb_part/floorplan_placed.log $(CHECKS)/fcb_top/floorplan.log
+	-STAGE=3_place $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan_placed.log)
 	-STAGE=$(CHECK_STAGE) $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan.log)
 	-STAGE=$(CHECK_STAGE) $(call layout,fcb_top,flow/checks/floorplan.tcl,$(CHECKS)/fcb_top/floorplan.log)
 
@@ -153,7 +154,8 @@ check-targets: check-scan check-arrival check-floorplan
 		--netlist $(PART_NETLIST) fcb_part --netlist $(TOP_NETLIST) fcb_top \
 		--chains $(CHECKS)/fcb_part/scan_chains.txt --chains $(CHECKS)/fcb_top/scan_chains.txt \
 		--arrival $(CHECKS)/fcb_top/arrival.log \
-		--floorplan $(CHECKS)/fcb_part/floorplan.log --floorplan $(CHECKS)/fcb_top/floorplan.log \
+		--floorplan $(CHECKS)/fcb_part/floorplan_placed.log --floorplan $(CHECKS)/fcb_part/floorplan.log \
+		--floorplan $(CHECKS)/fcb_top/floorplan.log \
 		--sdc-root constraints | tee $(CHECKS)/targets.txt
 	@! grep -q '^FAIL' $(CHECKS)/targets.txt
 

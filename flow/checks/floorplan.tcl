@@ -36,22 +36,33 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
+# The 53% is the floorplan's target, judged on the placed database. Later stages add the clock tree, the
+# repairs and the hold buffers, and their figure is printed as a note.
 if {$block_name eq "fcb_part"} {
-  judge [expr {abs($utilization - 53.0) <= 1.5}] [format "utilization %.1f%%, planned 53%% within 1.5 points" $utilization]
+  if {$stage eq "3_place"} {
+    judge [expr {abs($utilization - 53.0) <= 1.5}] [format "utilization %.1f%%, planned 53%% within 1.5 points" $utilization]
+  } else {
+    puts [format "note  utilization %.1f%% at %s, after the clock tree and repairs; the target is judged at placement" \
+      $utilization $stage]
+  }
 }
 
 # routing layers
 set top_signal [lindex [split $signal_layers -] 1]
 set layer_limit [expr {$block_name eq "fcb_part" ? "M6" : "M7"}]
 judge [expr {$top_signal eq $layer_limit}] "signal layers $signal_layers end at $layer_limit"
+# The signal wiring is read from the stage's DEF, whose NETS section lists each routed segment's layer.
 set highest 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    set level [[$shape getTechLayer] getRoutingLevel]
-    set highest [expr {max($highest, $level)}]
+if {[file exists $results/$stage.def]} {
+  set handle [open $results/$stage.def]
+  set text [read $handle]
+  close $handle
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start >= 0 && $end > $start} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} [string range $text $start $end]] {
+      set highest [expr {max($highest, [[[$block getTech] findLayer $layer] getRoutingLevel])}]
+    }
   }
 }
 set limit_level [[[$block getTech] findLayer $layer_limit] getRoutingLevel]
@@ -185,7 +196,12 @@ if {$block_name eq "fcb_part"} {
         [format "hold strip at %.1f %.1f is %.0f%% full" [microns [$box xMin]] [microns [$box yMin]] $density]
     }
   }
-  judge [expr {$strips == 7}] "$strips hold strips, one for each macro"
+  # The strips are placement blockages, which the flow removes once the hold buffers are placed.
+  if {$stage eq "3_place"} {
+    judge [expr {$strips == 7}] "$strips hold strips, one for each macro"
+  } else {
+    puts "note  $strips hold strips at $stage; they are judged at placement"
+  }
 }
 
 # supplies

@@ -158,8 +158,10 @@ def main():
         sys.exit("liberty_cells: no cell read")
     if options.empty_from:
         with open(options.empty_from) as handle:
+            # The kit's list of empty cells names the RVT flavour only, and fill of every flavour is placed.
             for name in re.findall(r"^module\s+(\w+)", handle.read(), re.M):
-                models.setdefault(name, f"module {name};\nendmodule")
+                for flavour in (name, re.sub(r"_R$", "_L", name), re.sub(r"_R$", "_SL", name)):
+                    models.setdefault(flavour, f"module {flavour};\nendmodule")
     with open(options.out, "w") as out:
         out.write("`timescale 1ns/1ps\n")
         for name in sorted(models):

@@ -111,7 +111,11 @@ def floorplan(report, path):
         return
     utilization = re.search(r"^(pass|FAIL)  utilization ([\d.]+)%.*$", text, re.M)
     channels = re.findall(r"^(pass|FAIL)  channel (\d+-\d+) is ([\d.]+) um", text, re.M)
-    if not utilization and not channels:
+    later = re.search(r"^note  utilization ([\d.]+)% at (\w+)", text, re.M)
+    if later:
+        print(f"note  partition utilization {later.group(1)}% at {later.group(2)}, judged at placement "
+              f"({os.path.basename(path)})")
+    if not utilization and not channels and not later:
         report.line(False, f"floorplan check: neither utilization nor channels in {path}")
     if utilization:
         report.line(utilization.group(1) == "pass", f"partition utilization: {utilization.group(2)}%, planned 53% "
