@@ -5,7 +5,7 @@ PART_KEEP := sig_gen chan_acc chan_comb synth_ifft synth_fir upd_apply shared_po
 	part_ctrl bist_engine mem_64x256 mem_256x64
 TOP_KEEP := reset_dist ring_reset scen_dist bcast_pipe time_base mbist_ctrl ring_master out_align scan_out_mux
 
-.PHONY: synth floorplan place timing picture flow-check early taps gds handoff-views \
+.PHONY: synth floorplan place timing picture flow-check early taps gds handoff-views eco-port-fcb_top \
 	synth-fcb_part floorplan-fcb_part place-fcb_part cts-fcb_part timing-fcb_part picture-fcb_part check-fcb_part \
 	early-fcb_part synth-fcb_top floorplan-fcb_top place-fcb_top timing-fcb_top picture-fcb_top \
 	check-fcb_top early-fcb_top
@@ -161,9 +161,17 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call stamped,flow/eco.tcl)
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(call stamped,flow/eco.tcl)
 	MODE=scan_shift ECO_FROM=5_3_eco ECO_TO=5_4_eco $(call layout,fcb_top,flow/eco.tcl,$(TOP)/5_4_eco.log)
 
+# input port ECO: each corner measured in a session of its own, then the chosen swaps made and routed
+eco-port-fcb_top: $(TOP)/5_5_port.odb
+$(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl)
+	for corner in ss tt ff; do \
+		ECO_PHASE=measure CORNERS=$$corner $(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port_measure_$$corner.log) || exit 1; \
+	done
+	ECO_PHASE=apply $(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port.log)
+
 final-fcb_top: $(TOP)/6_final.odb
-$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/final.tcl)
-	$(call layout,fcb_top,flow/final.tcl,$(TOP)/6_final.log)
+$(TOP)/6_final.odb: $(TOP)/5_5_port.odb $(call stamped,flow/final.tcl)
+	FINAL_FROM=5_5_port $(call layout,fcb_top,flow/final.tcl,$(TOP)/6_final.log)
 
 gds-fcb_top: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds $(call stamped,flow/gds.py)

@@ -196,30 +196,25 @@ for {set index 0} {$index < 8} {incr index} {
   }
   lappend tap_inputs [branch $loads [list [list $x $clk_y]] clk_tap_$index]
 }
-set pair_x {}
-set pair_inputs {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {([lindex $pin_x [expr {2 * $pair}]] + [lindex $pin_x [expr {2 * $pair + 1}]]) / 2}]
-  lappend pair_x $x
-  set inputs {}
-  foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set points [lrange [spread $x [lindex $pin_x $index] $clk_y 185.0] 0 end-1]
-    lappend inputs {*}[branch [lindex $tap_inputs $index] $points clk_tap${index}_$pair]
+# One level of the distribution: each pair of neighbouring branches is joined at its middle, with repeaters
+# on the way from the middle to each of the two.
+proc join_pairs {xs inputs y child parent} {
+  set joined_x {}
+  set joined_inputs {}
+  for {set pair 0} {$pair < [llength $xs] / 2} {incr pair} {
+    set x [expr {([lindex $xs [expr {2 * $pair}]] + [lindex $xs [expr {2 * $pair + 1}]]) / 2}]
+    lappend joined_x $x
+    set loads {}
+    foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      set points [lrange [spread $x [lindex $xs $index] $y 185.0] 0 end-1]
+      lappend loads {*}[branch [lindex $inputs $index] $points ${child}${index}_$pair]
+    }
+    lappend joined_inputs [branch $loads [list [list $x $y]] ${parent}_$pair]
   }
-  lappend pair_inputs [branch $inputs [list [list $x $clk_y]] clk_pair_$pair]
+  return [list $joined_x $joined_inputs]
 }
-set half_inputs {}
-set half_x {}
-for {set half 0} {$half < 2} {incr half} {
-  set x [expr {([lindex $pair_x [expr {2 * $half}]] + [lindex $pair_x [expr {2 * $half + 1}]]) / 2}]
-  lappend half_x $x
-  set inputs {}
-  foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-    set points [lrange [spread $x [lindex $pair_x $pair] $clk_y 185.0] 0 end-1]
-    lappend inputs {*}[branch [lindex $pair_inputs $pair] $points clk_pair${pair}_$half]
-  }
-  lappend half_inputs [branch $inputs [list [list $x $clk_y]] clk_half_$half]
-}
+lassign [join_pairs $pin_x $tap_inputs $clk_y clk_tap clk_pair] pair_x pair_inputs
+lassign [join_pairs $pair_x $pair_inputs $clk_y clk_pair clk_half] half_x half_inputs
 foreach half {0 1} {
   set points [lrange [spread $row_middle [lindex $half_x $half] $clk_y 185.0] 0 end-1]
   branch [lindex $half_inputs $half] $points clk_root_$half
