@@ -118,26 +118,28 @@ corner, within the same 30 ps that sign-off allows between a port register and t
      - Boundary clock phase (insertion delay from the ``clk`` pin)
      - Window
    * - SS, 0.63 V, 100 C
-     - 1.10 ns
-     - 1.07 to 1.13 ns
+     - 1.26 ns
+     - 1.23 to 1.29 ns
    * - TT, 0.70 V, 25 C
-     - 0.75 ns
-     - 0.72 to 0.78 ns
+     - 0.96 ns
+     - 0.93 to 0.99 ns
    * - FF, 0.77 V, 0 C
-     - 0.55 ns
-     - 0.52 to 0.58 ns
+     - 0.78 ns
+     - 0.75 to 0.81 ns
 
-The SS value is built up from the tree that reaches the farthest partition: 675 um of trunk from the
-west edge to the middle of the strip (0.40 ns of repeated wire at SS), a branch of about 590 um to the
-clock pin of ``u_part7`` (0.35 ns) and the partition's own tree, which measured 0.34 to 0.35 ns at SS when
-it was first built on the placed partition. The other partitions and the top's registers are balanced to
-the same arrival. A BUFx12 stage with a 20 fF load is 0.68 times as fast at TT and 0.50 times at FF as at
-SS, which gives the other two rows. The tree is built to these values, and its measured mean at each
-corner must lie in the window.
+These are the means that sign-off measured on the routed top of run 010 (1.256, 0.963 and 0.783 ns), and a
+later tree must keep its mean in these windows. The first plan of this section gave 1.10, 0.75 and 0.55 ns.
+Its SS value was built up from 675 um of trunk at 0.40 ns, a 590 um branch at 0.35 ns and the partition's
+0.35 ns, and it scaled the other corners as a BUFx12 stage scales (0.68 at TT, 0.50 at FF). The built tree
+misses that plan in two ways: the trunk and distribution take about 0.8 ps a micron at SS on the flow's
+extraction, not 0.6, and the wire delay, about a quarter of the whole, does not speed up with the corner, so
+TT and FF keep 0.77 and 0.62 of the SS value. The phase moved to what the strip gives; a faster trunk, on
+wider M6, would lower all three rows together, and the neighbouring blocks would then follow the new values.
 
-The tree of run 008 does not meet the window. Its mean arrival is 1.58 ns at SS, because every sink group
-is delayed to the latest gated branch, and 5% variation on that latency closes the input port windows
-(``signoff/pending``). The phase above stays the target.
+Run 008 had a mean of 1.58 ns at SS, because every sink group was delayed to the latest gated branch. The
+distribution of equal branches, the heads of their own for the clock gates and the balance on global routes
+(``flow/fcb_top/cts.tcl``) brought it to 1.256 ns, with every port register within 30 ps of the mean at
+every corner.
 
 The constraints apply the phase as external clock latency. Each port delay of the top is given with
 ``at_mean_arrival``, which names the register nearest the mean arrival as the reference pin once the tree
@@ -146,6 +148,15 @@ tree the clocks are ideal on both sides of the boundary, and the budgets count f
 
 Measured from the pin instead, the 450 ps sample budget would leave 0.992 - 0.450 - 0.030 = 0.512 ns
 for the whole insertion delay, clock-to-output and wire, which the strip can't meet.
+
+An input port's window is narrow. Its outside register is taken at the mean arrival and its inside
+register at its own, each with 5% variation and no common path credit, so about a tenth of the latency goes
+from setup at SS and from hold at FF; ``epoch``, with 500 ps of its 992 ps taken outside, keeps about
+30 ps of window at SS. The hold rounds pad such a path with RVT buffers, which cost 2.4 to 3.8 ps at SS for
+each ps they give at FF. A stage of its own after the hold rounds (``flow/fcb_top/port_eco.tcl``) measures
+every input port path at SS, TT and FF, one session a corner, moves the cells of each path that lacks 15 ps
+of hold to SLVT, whose delay changes less between corners, and replaces its hold buffers one by one with the
+SLVT delay cell HB2xp67 until hold and setup both keep 15 ps.
 
 Port budgets
 ------------

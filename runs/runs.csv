@@ -23,3 +23,7 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,fcb_top,final,func,5.1,0,-36.3,,0,,,hold rounds in func and scan_shift; epoch and scen_valid windows closed
 008,fcb_top,sign-off,all,-38.3,-3406,-41.8,,,,,setup at scen_data ports at SS; hold at epoch at FF; mutants 76.7%; crossings unlisted
 009,fcb_part,sign-off,all,35.4,,18.8,,0,,55350,whole run on the final RTL with --record: SIGNOFF PASS (28 passed)
+010,fcb_top,clock tree,func,1.3,0,5.7,,,,,distribution of equal branches to a tap per partition; balance on global routes; mean arrival 1.146 ns at SS (flow extraction)
+010,fcb_top,global route,func,,,,0,,,,north channel 24 um; no overflow
+010,fcb_top,final,func,28.0,0,5.9,,0,,31053,per corner on the flow's extraction; worst on both sides at epoch
+010,fcb_top,sign-off,all,16.5,,-4.7,,0,,31053,hold at epoch (FF); slew on scan_en and test_mode trees; IR 10.4% and 19.6% with partition power counted
