@@ -8,30 +8,56 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
+report() {
+  local name=$1 status=$2 seconds=$3
   local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - start)) s)"
+    echo "pass  $name ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL  $name ($seconds s), last lines of $log:"
     tail -n 20 "$log" | sed 's/^/      /'
   fi
 }
 
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# two steps side by side, each on half of the cores; both report the time of the pair
+pair() {
+  local first=$1 second=$2
+  local start=$SECONDS
+  eval "${first}_run" > "build/ci/$first.log" 2>&1 &
+  local first_pid=$!
+  eval "${second}_run" > "build/ci/$second.log" 2>&1 &
+  local second_pid=$!
+  wait $first_pid
+  local first_status=$?
+  wait $second_pid
+  local second_status=$?
+  report "$first" $first_status $((SECONDS - start))
+  report "$second" $second_status $((SECONDS - start))
+}
 
 # reference model, and its cases as committed
 step model make model
 step cases git diff --exit-code --stat tests/cases
 
-# benches at both levels, with mutants
-step bench_fcb_part signoff run signoff/fcb_part.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_fcb_part
-step bench_fcb_top signoff run signoff/fcb_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_fcb_top
+# benches at both levels, with coverage and mutants, side by side
+bench_fcb_part_run() {
+  signoff run signoff/fcb_part.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_fcb_part
+}
+bench_fcb_top_run() {
+  signoff run signoff/fcb_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_fcb_top
+}
+pair bench_fcb_top bench_fcb_part
 
 # partition through placement, its floorplan and scan targets, equivalence and early sign-off
 step place_fcb_part make place-fcb_part
