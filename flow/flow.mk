@@ -211,16 +211,23 @@ $(PART)/views/fcb_part.lef: $(PART)/6_final.odb $(call stamped,flow/fcb_part/abs
 		CORNERS=$$corner $(call layout,fcb_part,flow/fcb_part/abstract.tcl,$(PART)/views/abstract_$$corner.log); \
 	done
 
+# top abstract for the chip level, written the same way
+$(TOP)/views/fcb_top.lef: $(TOP)/6_final.odb $(call stamped,flow/fcb_top/abstract.tcl)
+	mkdir -p $(@D)
+	for corner in ss tt ff; do \
+		CORNERS=$$corner $(call layout,fcb_top,flow/fcb_top/abstract.tcl,$(TOP)/views/abstract_$$corner.log) || exit 1; \
+	done
+
 # every level to GDS
 # The top is placed against the routed partition's abstract and merges its GDS, so this one target rebuilds
 # both levels from synthesis in order.
 gds: gds-fcb_part gds-fcb_top
 
 # hand-off views
-# GDS, netlist, parasitics and the constraints as the final timing read them, for both levels, and the
-# partition's abstract.
+# GDS, netlist, parasitics, the constraints as the final timing read them and the abstract (LEF and
+# Liberty for each corner), for both levels.
 HANDOFF := $(BUILD)/handoff
-handoff-views: gds timing-final-fcb_part timing-final-fcb_top
+handoff-views: gds timing-final-fcb_part timing-final-fcb_top $(TOP)/views/fcb_top.lef
 	mkdir -p $(HANDOFF)
 	for level in fcb_part fcb_top; do \
 		cp $(FLOW)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
@@ -230,5 +237,7 @@ handoff-views: gds timing-final-fcb_part timing-final-fcb_top
 			cp $(FLOW)/$$level/6_final_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; \
 		done; \
 	done
-	cp $(PART)/views/fcb_part.lef $(PART)/views/fcb_part_ss.lib $(PART)/views/fcb_part_tt.lib \
-		$(PART)/views/fcb_part_ff.lib $(HANDOFF)/
+	for level in fcb_part fcb_top; do \
+		cp $(FLOW)/$$level/views/$$level.lef $(FLOW)/$$level/views/$${level}_ss.lib \
+			$(FLOW)/$$level/views/$${level}_tt.lib $(FLOW)/$$level/views/$${level}_ff.lib $(HANDOFF)/; \
+	done
