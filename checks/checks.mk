@@ -225,3 +225,30 @@ check-flat-fault:
 	! CORNER=ss MODE=func SDC=$(FLAT)/fast_clock.sdc REPORT=$(FLAT)/fault.rpt \
 		$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(FLAT)/fault.log)
 	grep -q 'setup -' $(FLAT)/fault.rpt
+
+# static drop estimates of the top mesh
+# The router's own drop analysis, with each partition's power from its recorded sign-off run put into the
+# TT view as leakage, on the built mesh and on two meshes of denser 2 um M8 and M9 straps. These are
+# estimates for choosing a mesh, not a check: sign-off read the built mesh two to four times worse.
+IR := $(CHECKS)/ir
+.PHONY: ir-estimate
+ir-estimate:
+	mkdir -p $(IR)/views
+	cp $(PART)/views/fcb_part.lef $(PART)/views/fcb_part_ss.lib $(PART)/views/fcb_part_tt.lib \
+		$(PART)/views/fcb_part_ff.lib $(IR)/views/
+	power=$$(awk -F, '$$1 == "fcb_part" && $$2 == "power_mw" {printf "%.0f", $$3 * 1e9}' runs/signoff.csv); \
+		test -n "$$power" && \
+		sed -i "s/^\(    area : .*\)$$/\1\n    cell_leakage_power : $$power;/" $(IR)/views/fcb_part_tt.lib
+	grep -q 'cell_leakage_power' $(IR)/views/fcb_part_tt.lib
+	python3 scripts/checks/ir_variant.py --grid flow/fcb_top/pdn.tcl --out $(IR)/built
+	python3 scripts/checks/ir_variant.py --grid flow/fcb_top/pdn.tcl --m8 2.0 1.6 10.8 --m9 2.0 1.6 10.8 \
+		--out $(IR)/pitch_10_8
+	python3 scripts/checks/ir_variant.py --grid flow/fcb_top/pdn.tcl --m8 2.0 1.6 7.2 --m9 2.0 1.6 7.2 \
+		--out $(IR)/pitch_7_2
+	PART_VIEWS=$(IR)/views CORNERS=tt SOURCES=$(IR)/built \
+		$(call layout,fcb_top,flow/checks/ir_estimate.tcl,$(IR)/built.log)
+	for variant in pitch_10_8 pitch_7_2; do \
+		MESH=$(IR)/$$variant.tcl PART_VIEWS=$(IR)/views CORNERS=tt SOURCES=$(IR)/$$variant \
+			$(call layout,fcb_top,flow/checks/ir_estimate.tcl,$(IR)/$$variant.log) || exit 1; \
+	done
+	grep -H 'Percentage drop' $(IR)/built.log $(IR)/pitch_10_8.log $(IR)/pitch_7_2.log
