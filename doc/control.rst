@@ -227,7 +227,7 @@ more if the first flop resolves late, and one to act), which is well inside a ri
 The crossing is in progress in cycles h+3 to h+7. The minimum spacing of writes and reads to one node
 is therefore 8 ring cycles (80 ns) from header to header. At that spacing no request is refused, and
 every write is performed once, in order. A header at a spacing of 3 to 7 cycles is refused with busy
-and nothing is done. A collect header in cycle h+6 or later returns the read value.
+and nothing is done. The interface specification (Register ring) gives the resulting collect bound.
 
 Resets of the node
 ~~~~~~~~~~~~~~~~~~
@@ -239,9 +239,10 @@ Resets of the node
      - Ring side
      - ``clk`` side
    * - ``rst_n`` alone
-     - keeps running. Frames pass, a write or read to the node gets error set at once from about two
-       ring cycles after the reset starts until about two ring cycles after it ends. A held read value
-       stays held.
+     - keeps running. Frames pass, and a write or read to the node gets error set from the second
+       ``ring_clk`` edge after the reset register falls until the second edge after it rises. The
+       interface specification (Register ring) gives the outcome of every request around that window.
+       A held read value stays held.
      - ``SCRATCH`` and the MBIST results return to their reset values. A request that reaches it during
        the reset is absorbed and never performed.
    * - ``ring_rst_n`` alone

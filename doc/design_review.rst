@@ -21,7 +21,7 @@ severity, the fix now in the specification and the test or run that covers it.
      - Transposed overlap-add form with 32 x TAPS - 16 partial sums, two 16+16-bit sums a word
        (184 words at 12 taps, 248 at 16). Completed sums leave through a 16-sample output buffer.
      - Top bench ``workload``: all sixteen streams bit-exact against the reference model. Image
-       rejection of the model against a floating-point bank (``doc/model.rst``)
+       rejection of the model against a floating-point bank (*Reference model*)
    * - D2
      - An update of signal 5 reads at cycle 99 and writes at 101, while the visit reads the old word at
        100 and writes it back at 106, so the update is lost.
@@ -138,5 +138,5 @@ severity, the fix now in the specification and the test or run that covers it.
      - serious
      - The boundary clock phase is defined. The insertion delay at each corner is specified and applied
        as external clock latency in the port constraints, and the neighbouring blocks' clocks must match
-       it (``doc/clocking.rst``).
+       it (*Clocking and boundary timing*).
      - The top's sign-off timing with propagated clocks at every corner

@@ -6,7 +6,7 @@ processor on the north edge, sample streams to the DAC serializers on the south 
 register ring, epoch, clock, reset and scan ports on the west edge. This document gives every port
 and register of both levels, the formats that cross them, and the outcome wherever two requests can
 meet on one address or resource. The arithmetic behind the samples is specified in
-``doc/datapath/``, partition control in ``doc/control.rst`` and the top level in ``doc/top.rst``.
+the datapath documents, partition control in *Partition control* and the top level in *Top level*.
 
 Clocks and resets
 -----------------
@@ -31,7 +31,7 @@ The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and ``ring_
 ``ring_clk`` domain. Both are active low and asynchronous at the top pins. Each must be held low
 for at least 8 ``ring_clk`` periods (80 ns). That length covers the two-flop synchronizer and the
 distribution registers of its own domain, and it lets the ring nodes observe a ``clk``-side reset
-before they accept another request (``doc/control.rst`` derives it).
+before they accept another request (*Partition control* derives it).
 
 What each reset does alone:
 
@@ -44,16 +44,46 @@ What each reset does alone:
      - Every ``clk`` register returns to its reset value. Configuration tables and signal states are
        lost, because the partitions clear all seven macros once the reset ends (init pass).
        ``scen_ready`` and the sample valids stay low until the init pass is over. Ring requests
-       that reach a node while its ``clk`` side is in reset are answered at once with the error
-       flag. Ring frames keep moving.
+       that reach a node while its ring side sees the ``clk`` side in reset are answered with the
+       error flag (cycles in Register ring). Ring frames keep moving.
    * - ``ring_rst_n`` alone
      - The ring master and every node return to idle and drop any held read data. Frames on the
        ring are lost. The ``clk`` domain carries on, and its registers keep their values.
-       ``scen_ready`` is low while ``ring_rst_n`` holds the ring side, because the reset that ends
+       ``scen_ready`` is low while ``ring_rst_n`` holds the ring master, because the reset that ends
        last governs every transfer into the partitions.
    * - both
      - Both of the above. The domains leave reset independently. A port accepts no transfer until
        the later of the two has ended and the init pass is over.
+
+Each pin passes a two-flop synchronizer and then registers of equal depth to every user, so a reset
+takes effect a fixed number of edges after the pin. Edges below are rising edges, and edge 1 is the
+first edge of that clock that samples the new pin level. The same counts hold when the pin falls and
+when it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Register
+     - Follows at
+   * - ``ring_rst_n``
+     - ring reset register of the master and of every node
+     - ``ring_clk`` edge 3
+   * - ``ring_rst_n``
+     - ``scen_ready``
+     - ``clk`` edge 4 after that ``ring_clk`` edge 3
+   * - ``rst_n``
+     - ``clk`` reset register of every partition and of the master
+     - ``clk`` edge 5
+
+With ``rst_n`` high and no init pass or MBIST pending, ``scen_ready`` is therefore low from ``clk``
+edge 4 after the master enters ring reset, and high again from ``clk`` edge 4 after it leaves, unless
+the hold-off after an accept still runs. At the nominal periods that is 24 to 35 ``clk`` cycles after
+the pin, depending on where the pin changes within its ring cycle. The ring reset does not touch the
+update path, so an update offered in the last cycle in which ``scen_ready`` is high is accepted and
+applied like any other. An update offered from the first cycle in which ``scen_ready`` is low waits,
+and is accepted in the first cycle in which ``scen_ready`` is high again. A synchronizer whose first
+flop resolves late adds one edge of its clock to any of these counts.
 
 Top-level ports (``fcb_top``)
 -----------------------------
@@ -202,7 +232,7 @@ on L2 (14 Msample/s). I and Q are 16-bit two's complement. ``smp_l1_valid[k]`` i
 with each L1 sample of element k, and all eight valids of a band rise in the same cycle. While
 reset, the init pass or MBIST holds the logic, every valid is low. A band that is not enabled
 delivers zero samples with its valids running. The first sample of a new schedule after an epoch
-leaves at a fixed cycle given in ``doc/top.rst``.
+leaves at a fixed cycle given in *Top level*.
 
 Scenario updates
 ----------------
@@ -243,8 +273,8 @@ applied there within 8 cycles. Every accepted update is applied, whatever else i
      - the lane or word written
 
 The lane layout of a signal state word, the coefficient, combiner and navigation table layouts and
-the control register are given in ``doc/datapath/generator.rst``, ``doc/datapath/synthesis.rst``
-and ``doc/datapath/combiner.rst``.
+the control register are given in *Signal generator and scenario updates*, *Synthesis bank*
+and *Channel accumulator and combiner*.
 
 Register ring
 -------------
@@ -297,10 +327,58 @@ Collect
    made since reset, valid is clear and the data beat passes unchanged.
 
 A write or read that meets a crossing still in progress is refused: busy is set and nothing is done.
-A write or read that meets the node's ``clk`` side in reset is refused with error set, at once. It is
-never held and never performed after the reset ends. A collect is never refused. The minimum spacing
-of frames to one node at which no request is refused is given in ``doc/control.rst``. At that spacing
-no write is lost or reordered.
+A write or read that reaches the node while its ring side sees the ``clk`` side in reset is refused
+with error set, at once. It is never held and never performed after the reset ends. A collect is never
+refused. The minimum spacing of frames to one node at which no request is refused is given in *Partition
+control*. At that spacing no write is lost or reordered.
+
+Ring cycles below are counted at the node's input. A beat reaches the node of ``u_part`` k k+1 ring
+cycles after it enters ``ring_in_data``, and the master's node in the cycle it enters.
+
+A read whose header passes the node in ring cycle h has its value ready for a collect header in cycle
+h+6 or later. With frames sent back to back, that is the second frame after the read. A collect in
+cycles h+3 to h+5 returns valid clear and its own data beat, and leaves the read in progress, so a
+later collect returns the value. The bound is the same at every phase between the clocks. The ``clk``
+side answers 2T to 3T after the request, where T is the ``clk`` period, or 4T when a synchronizer flop
+resolves late. At T = 0.992 ns that is 2.0 to 4.0 ns, so the first ``ring_clk`` edge after the request
+always samples the answer. The bound holds while 4T plus a flop delay stays below the 10 ns ring
+period, which excludes the 10 ns ``clk`` of ``scan_shift``, and only for a node whose ``clk`` side is
+out of reset.
+
+The ring side of a node sees its ``clk`` reset register through a two-flop synchronizer. In the table,
+f is the ring cycle in which that register falls (``clk`` edge 5 after ``rst_n`` falls) and g the one
+in which it rises. A request is launched towards the ``clk`` side from the ring edge that opens cycle
+h+3 and is taken there three ``clk`` edges later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header at the node in ring cycle
+     - Header leaves with
+     - Request
+   * - f-4 or earlier
+     - unchanged
+     - performed
+   * - f-3
+     - unchanged
+     - performed, or absorbed if the reset register falls on the first or second ``clk`` edge of
+       cycle f
+   * - f-2, f-1
+     - unchanged
+     - absorbed by the ``clk`` side in reset, not performed
+   * - f, f+1
+     - unchanged
+     - dropped before it is launched, not performed
+   * - f+2 to g+1
+     - error set
+     - none
+   * - g+2 or later
+     - unchanged
+     - performed
+
+Requests in cycles f-3 to f+1 therefore return with clean flags although most of them are not
+performed. A read among them leaves nothing to collect, and the value held before it is gone. A first
+flop that resolves late moves either end of the error window one ring cycle later.
 
 Where requests meet
 -------------------
@@ -315,7 +393,7 @@ Where requests meet
        its write-back, and an update that arrives while a visit of its signal is in flight is merged
        into that write-back. Where the update writes a lane that the visit also advances (carrier or
        code phase), the written value stands and that visit's step of the lane is dropped. The exact
-       cycle rule is in ``doc/datapath/generator.rst``.
+       cycle rule is in *Signal generator and scenario updates*.
    * - Update to the coefficient, combiner or navigation table and the band that reads it
      - The update takes a cycle that neither band uses on that macro. A band read in the same block
        sees the old or the new word depending on its cycle, and the order is free. The host changes a
@@ -332,7 +410,7 @@ Where requests meet
      - No new visit starts. The visit in flight finishes and writes back. Every schedule and the
        shared-macro parity restart together a fixed number of cycles after the epoch, so each band keeps
        its own cycles on the shared macros. The samples of the partial block are given in
-       ``doc/control.rst``.
+       *Partition control*.
    * - Second epoch before the restart of the first
      - The restart is counted from the later epoch.
    * - Update during an epoch's drain or across the restart
@@ -342,6 +420,7 @@ Where requests meet
    * - Ring frames to one node closer than the minimum spacing
      - A later write or read is refused with busy while the earlier crossing is in progress.
    * - Ring request while the node's ``clk`` side is in reset
-     - Refused with error at once, never performed.
+     - Refused with error at once, never performed. Requests just before the error window are not
+       performed either (Register ring).
    * - Read to a node, then a read to another node at once
      - Each node holds its own value. Each is returned only by a collect frame addressed to it.

@@ -8,10 +8,10 @@ cycles on L1 and every 72 cycles on L2 at the core clock of 1.008 GHz. The top h
 the scenario update distributor, output alignment, the MBIST controller and the register-ring
 master. The design is built in ASAP7 with memory BIST and scan.
 
-The ports, formats and the outcome of colliding requests are in ``doc/interface.rst``. The
-arithmetic of each unit is in ``doc/datapath/``, partition control, the ring node and MBIST in
-``doc/control.rst``, the top-level units in ``doc/top.rst`` and the clock structure and boundary
-timing in ``doc/clocking.rst``.
+The ports, formats and the outcome of colliding requests are in *Interface specification*. The
+arithmetic of each unit is in the datapath documents, partition control, the ring node and MBIST in
+*Partition control*, the top-level units in *Top level* and the clock structure and boundary
+timing in *Clocking and boundary timing*.
 
 Levels, clocks and modes
 ------------------------
@@ -146,7 +146,7 @@ Memories and port cycles
    * - ``u_bias``
      - ``fakeram_256x64``
      - combiner tables and interpolator history
-     - given in ``doc/datapath/combiner.rst``, L1 on even cycles, L2 on odd
+     - given in *Channel accumulator and combiner*, L1 on even cycles, L2 on odd
    * - ``u_nav``
      - ``fakeram_256x64``
      - 64 navigation strings, double-buffered, two words each
@@ -223,7 +223,7 @@ Cell budget
 The planned partition size was 28,000 cells. The first synthesis at SS counted the units at TAPS 8, 12
 and 16 (run 001 in ``runs/``). TAPS moves the count by less than 0.3%, so no setting comes near 28,000,
 and the planned size is corrected to 38,800 cells. TAPS stays at 12, which gives the better image
-rejection of the bit-exact bank (``doc/model.rst``). Nothing was padded or cut to reach a size.
+rejection of the bit-exact bank (*Reference model*). Nothing was padded or cut to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -313,4 +313,4 @@ partitions. Partitions route on M1 to M6. The top routes on M1 to M7 and keeps M
 long horizontal top wiring stays in the channels.
 
 The clock trees, the boundary clock phase that the neighbouring blocks must match, and the margins are
-specified in ``doc/clocking.rst``.
+specified in *Clocking and boundary timing*.
