@@ -27,3 +27,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,fcb_top,global route,func,,,,0,,,,north channel 24 um; no overflow
 010,fcb_top,final,func,28.0,0,5.9,,0,,31053,per corner on the flow's extraction; worst on both sides at epoch
 010,fcb_top,sign-off,all,16.5,,-4.7,,0,,31053,hold at epoch (FF); slew on scan_en and test_mode trees; IR 10.4% and 19.6% with partition power counted
+011,fcb_top,port ECO,func,29.6,0,19.5,,0,,,epoch path to SLVT with HB2xp67 delay cells; 367 broadcast buffers to BUFx6f (flow extraction)
+011,fcb_top,sign-off,all,18.1,,8.0,,0,,,epoch setup at SS and hold at FF; electrical and slack pass
+012,fcb_top,ir estimate,,,,,,,,,router's drop analysis at TT: built mesh 4.96% and 5.33%; 2 um straps every 7.2 um 1.93%
