@@ -68,7 +68,8 @@ Open:
   Register ring). The node can't know of a reset that its synchronizer has not passed yet.
 - The kit's SIMPLE RVT FF Liberty lacks XOR2/XNOR2 A-to-Y arcs, so
   hold at FF is not timed through them in the flow. The test clock gate model is repeated in five unit bench
-  folders. CI took 24 minutes at the last landing, against an aim of 20, before coverage joined it.
+  folders. CI took 23 minutes from a clean clone of commit 7279070, coverage included (9 passed, 0 failed),
+  against an aim of 20.
 
 ## RTL freeze
 
