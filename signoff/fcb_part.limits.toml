@@ -48,3 +48,8 @@ max = 56
 figure = "bench_l2_cycles_per_sample"
 min = 72
 max = 72
+
+# die outline at RTL freeze, from 53% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28313

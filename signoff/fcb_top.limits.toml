@@ -78,3 +78,8 @@ max = 72
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# die outline at RTL freeze: eight partitions in one row, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 318800
