@@ -156,7 +156,8 @@ from setup at SS and from hold at FF; ``epoch``, with 500 ps of its 992 ps taken
 each ps they give at FF. A stage of its own after the hold rounds (``flow/fcb_top/port_eco.tcl``) measures
 every input port path at SS, TT and FF, one session a corner, moves the cells of each path that lacks 15 ps
 of hold to SLVT, whose delay changes less between corners, and replaces its hold buffers one by one with the
-SLVT delay cell HB2xp67 until hold and setup both keep 15 ps.
+SLVT delay cell HB2xp67, then with HB3xp67 and HB4xp67, until hold and setup both keep 15 ps. Hold buffers
+inside a unit count as well as those of the top, and a path that no step improves is left as it was.
 
 Port budgets
 ------------

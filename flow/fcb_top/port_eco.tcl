@@ -6,7 +6,8 @@
 # padding that hold at FF needs costs setup at SS that the window does not have. SLVT cells change less
 # between corners. This stage moves the cells of each tight input port path to SLVT and then replaces its
 # hold buffers one by one with the SLVT delay cell HB2xp67, until hold at TT and FF has its margin while
-# setup at SS keeps its own.
+# setup at SS keeps its own. Once every buffer is an HB2xp67, the later steps make them HB3xp67 one by one,
+# and then HB4xp67.
 #
 # A port is timed against a reference register chosen at each corner, and several corners in one session
 # mix their latencies, so each corner is measured in a session of its own (ECO_PHASE=measure, CORNERS=one
@@ -23,7 +24,7 @@ set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_5_port"}]
 # register itself, read the tightest port 11 ps shorter on each side than this extraction did.
 set hold_margin 15.0
 set setup_margin 15.0
-set delay_cell HB2xp67_ASAP7_75t_SL
+set delay_cells {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 read_db $results/$from.odb
 set ::clock_tree_built 1
@@ -60,23 +61,41 @@ proc port_slack {port side} {
   return [get_property $path slack]
 }
 
-# the swaps of step k: every path cell to SLVT, then the first k hold buffers to the delay cell
-proc step_masters {cells k delay_cell} {
+# hold buffers of the path, in the top or inside a unit
+proc is_hold {name} {
+  return [string match hold* [lindex [split $name /] end]]
+}
+
+proc hold_buffers {cells} {
+  set count 0
+  foreach name $cells {
+    incr count [is_hold $name]
+  }
+  return $count
+}
+
+proc last_step {cells} {
+  return [expr {[llength $::delay_cells] * [hold_buffers $cells]}]
+}
+
+# the swaps of step k: every path cell to SLVT, and k single moves of a hold buffer one delay cell up,
+# taking the buffers in path order, round after round
+proc step_masters {cells k} {
+  set count [hold_buffers $cells]
   set masters {}
-  set replaced 0
+  set seen 0
   foreach name $cells {
     set master [slvt_name [get_property [get_cells $name] ref_name]]
-    if {[string match hold* $name] && $replaced < $k} {
-      set master $delay_cell
-      incr replaced
+    if {[is_hold $name]} {
+      set moves [expr {$count == 0 ? 0 : $k / $count + ($seen < $k % $count ? 1 : 0)}]
+      if {$moves > 0} {
+        set master [lindex $::delay_cells [expr {$moves - 1}]]
+      }
+      incr seen
     }
     lappend masters $name $master
   }
   return $masters
-}
-
-proc hold_buffers {cells} {
-  return [llength [lsearch -all $cells hold*]]
 }
 
 set ports {}
@@ -103,8 +122,8 @@ if {$phase eq "measure"} {
     }
     puts $table "$port cells [join $cells { }]"
     puts $table [format "%s base %.1f" $port [port_slack $port $side]]
-    for {set k 0} {$k <= [hold_buffers $cells]} {incr k} {
-      foreach {name master} [step_masters $cells $k $delay_cell] {
+    for {set k 0} {$k <= [last_step $cells]} {incr k} {
+      foreach {name master} [step_masters $cells $k] {
         replace_cell [get_cells $name] $master
       }
       puts $table [format "%s step %d %.1f" $port $k [port_slack $port $side]]
@@ -119,7 +138,8 @@ if {$phase eq "measure"} {
 
 # apply
 # A port is changed only where its base hold at TT or FF is short of the margin; it takes the first step at
-# which all three corners have their margins, or else the step with the largest least margin.
+# which all three corners have their margins, or else the step with the largest least margin, unless the
+# path as it stands has a larger one.
 proc read_table {file} {
   set handle [open $file]
   set rows [dict create]
@@ -156,12 +176,12 @@ foreach port $ports {
   }
   set cells [dict get $table(ff) $port cells]
   set chosen ""
-  set best ""
-  for {set k 0} {$k <= [hold_buffers $cells]} {incr k} {
+  set best [list base [expr {min([dict get $table(ss) $port base] - $setup_margin, $hold_base - $hold_margin)}]]
+  for {set k 0} {$k <= [last_step $cells]} {incr k} {
     set setup [dict get $table(ss) $port $k]
     set hold [expr {min([dict get $table(tt) $port $k], [dict get $table(ff) $port $k])}]
     set least [expr {min($setup - $setup_margin, $hold - $hold_margin)}]
-    if {$best eq "" || $least > [lindex $best 1]} {
+    if {$least > [lindex $best 1]} {
       set best [list $k $least]
     }
     if {$least >= 0} {
@@ -173,14 +193,17 @@ foreach port $ports {
     set chosen [lindex $best 0]
     puts "port ECO: $port reaches no step with both margins; step $chosen leaves [format %.1f [lindex $best 1]] ps"
   }
-  foreach {name master} [step_masters $cells $chosen $delay_cell] {
+  if {$chosen eq "base"} {
+    continue
+  }
+  foreach {name master} [step_masters $cells $chosen] {
     if {[get_property [get_cells $name] ref_name] ne $master} {
       replace_cell [get_cells $name] $master
       lappend changed_cells $name
     }
   }
   puts [format "port ECO: %s step %d of %d, setup %.1f ps at SS, hold %.1f ps at TT and %.1f ps at FF" $port $chosen \
-    [hold_buffers $cells] [dict get $table(ss) $port $chosen] [dict get $table(tt) $port $chosen] \
+    [last_step $cells] [dict get $table(ss) $port $chosen] [dict get $table(tt) $port $chosen] \
     [dict get $table(ff) $port $chosen]]
 }
 
