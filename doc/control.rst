@@ -361,68 +361,587 @@ pass after 1,344, and its macros then stay idle until the end.
 Memory map
 ~~~~~~~~~~
 
+The engine numbers the seven macros of a partition as below. A macro's index is its bit in
+``BIST_FAIL_MACRO`` and the value that bits 10:8 of ``BIST_FAIL_ADDR`` hold when it fails first. Every
+macro uses the algorithm above with both backgrounds.
+
 .. list-table::
    :header-rows: 1
 
    * - Index
      - Instance
+     - Wrapper
      - Macro
      - Addresses
      - Word
      - Test cycles
-     - Result
    * - 0
      - ``u_state_l1``
+     - ``mem_64x256``
      - ``fakeram7_64x256``
      - 0 to 63
      - 256 bits
      - 1,280
-     - ``BIST_FAIL_MACRO`` bit 0
    * - 1
      - ``u_state_l2``
+     - ``mem_64x256``
      - ``fakeram7_64x256``
      - 0 to 63
      - 256 bits
      - 1,280
-     - ``BIST_FAIL_MACRO`` bit 1
    * - 2
      - ``u_dline_l1``
+     - ``mem_256x64``
      - ``fakeram_256x64``
      - 0 to 255
      - 64 bits
      - 5,120
-     - ``BIST_FAIL_MACRO`` bit 2
    * - 3
      - ``u_dline_l2``
+     - ``mem_256x64``
      - ``fakeram_256x64``
      - 0 to 255
      - 64 bits
      - 5,120
-     - ``BIST_FAIL_MACRO`` bit 3
    * - 4
      - ``u_coef``
+     - ``mem_256x64``
      - ``fakeram_256x64``
      - 0 to 255
      - 64 bits
      - 5,120
-     - ``BIST_FAIL_MACRO`` bit 4
    * - 5
      - ``u_bias``
+     - ``mem_256x64``
      - ``fakeram_256x64``
      - 0 to 255
      - 64 bits
      - 5,120
-     - ``BIST_FAIL_MACRO`` bit 5
    * - 6
      - ``u_nav``
+     - ``mem_256x64``
      - ``fakeram_256x64``
      - 0 to 255
      - 64 bits
      - 5,120
-     - ``BIST_FAIL_MACRO`` bit 6
 
-Every macro uses the algorithm above with both backgrounds. ``BIST_FAIL_ADDR`` holds the index and
-address of the first failing read of the run over all seven macros.
+MBIST is started and read over the register ring. The start register and the results of the whole strip
+are at the ring master (node 8), and the results of partition k at its own node k. The other registers of
+both nodes are given in *Top level* (Register map) and in Partition registers above.
+
+.. list-table:: Start and result registers
+   :header-rows: 1
+
+   * - Node
+     - Address
+     - Register
+     - Bits
+     - Contents
+   * - 8
+     - 0x02
+     - ``BIST_CTRL``
+     - 0
+     - a write of 1 starts a run unless one is in progress
+   * - 8
+     - 0x03
+     - ``BIST_STATUS``
+     - 0, 1, 2
+     - running (from the write until done), done, a failure in any partition
+   * - 8
+     - 0x04
+     - ``BIST_FAIL_PARTS``
+     - 7:0
+     - bit k set when partition k failed
+   * - 8
+     - 0x05
+     - ``BIST_CYCLES``
+     - 15:0
+     - cycles from ``bist_start`` until every partition is seen done, saturating at 0xFFFF
+   * - 0 to 7
+     - 0x02
+     - ``STATUS``
+     - 0, 1, 2
+     - busy (reset, init pass or MBIST), ``bist_done``, ``bist_fail``
+   * - 0 to 7
+     - 0x03
+     - ``BIST_FAIL_MACRO``
+     - 6:0
+     - bit m set when macro m failed
+   * - 0 to 7
+     - 0x04
+     - ``BIST_FAIL_ADDR``
+     - 15, 10:8, 7:0
+     - a failure was recorded, index of the first failing macro, its failing address
+
+Done is reported for each partition and for the strip, never for a single macro, because the engine
+raises ``bist_done`` once both sequencers have finished. The table below lists the 56 macros of the strip with the bits
+that report them. Instance paths are those of the RTL below ``fcb_top``, and the layout names the same
+instances with slashes (``u_part3/u_coef/u_ram``). The table is written from the RTL by
+``scripts/bist_map.py``.
+
+.. the table below is written by scripts/bist_map.py from the RTL
+
+.. list-table:: Macros of the strip
+   :header-rows: 1
+
+   * - Node
+     - Instance
+     - Wrapper
+     - Macro
+     - Words x bits
+     - Index
+     - Done
+     - Fail
+   * - 0
+     - ``u_part0.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 0
+     - ``u_part0.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 0
+     - ``u_part0.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 0
+     - ``u_part0.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 0
+     - ``u_part0.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 0
+     - ``u_part0.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 0
+     - ``u_part0.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 0, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 0, ``BIST_FAIL_PARTS`` bit 0 at node 8
+   * - 1
+     - ``u_part1.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 1
+     - ``u_part1.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 1
+     - ``u_part1.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 1
+     - ``u_part1.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 1
+     - ``u_part1.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 1
+     - ``u_part1.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 1
+     - ``u_part1.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 1, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 1, ``BIST_FAIL_PARTS`` bit 1 at node 8
+   * - 2
+     - ``u_part2.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 2
+     - ``u_part2.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 2
+     - ``u_part2.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 2
+     - ``u_part2.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 2
+     - ``u_part2.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 2
+     - ``u_part2.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 2
+     - ``u_part2.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 2, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 2, ``BIST_FAIL_PARTS`` bit 2 at node 8
+   * - 3
+     - ``u_part3.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 3
+     - ``u_part3.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 3
+     - ``u_part3.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 3
+     - ``u_part3.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 3
+     - ``u_part3.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 3
+     - ``u_part3.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 3
+     - ``u_part3.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 3, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 3, ``BIST_FAIL_PARTS`` bit 3 at node 8
+   * - 4
+     - ``u_part4.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 4
+     - ``u_part4.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 4
+     - ``u_part4.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 4
+     - ``u_part4.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 4
+     - ``u_part4.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 4
+     - ``u_part4.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 4
+     - ``u_part4.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 4, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 4, ``BIST_FAIL_PARTS`` bit 4 at node 8
+   * - 5
+     - ``u_part5.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 5
+     - ``u_part5.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 5
+     - ``u_part5.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 5
+     - ``u_part5.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 5
+     - ``u_part5.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 5
+     - ``u_part5.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 5
+     - ``u_part5.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 5, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 5, ``BIST_FAIL_PARTS`` bit 5 at node 8
+   * - 6
+     - ``u_part6.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 6
+     - ``u_part6.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 6
+     - ``u_part6.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 6
+     - ``u_part6.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 6
+     - ``u_part6.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 6
+     - ``u_part6.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 6
+     - ``u_part6.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 6, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 6, ``BIST_FAIL_PARTS`` bit 6 at node 8
+   * - 7
+     - ``u_part7.u_state_l1.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 0
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 0 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+   * - 7
+     - ``u_part7.u_state_l2.u_ram``
+     - ``mem_64x256``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 1 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+   * - 7
+     - ``u_part7.u_dline_l1.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 2
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 2 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+   * - 7
+     - ``u_part7.u_dline_l2.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 3
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 3 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+   * - 7
+     - ``u_part7.u_coef.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 4
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 4 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+   * - 7
+     - ``u_part7.u_bias.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 5
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 5 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+   * - 7
+     - ``u_part7.u_nav.u_ram``
+     - ``mem_256x64``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 6
+     - ``STATUS`` bit 1 at node 7, ``BIST_STATUS`` bit 1 at node 8
+     - ``BIST_FAIL_MACRO`` bit 6 at node 7, ``BIST_FAIL_PARTS`` bit 7 at node 8
+
+.. end of the written table
 
 Timing and results
 ~~~~~~~~~~~~~~~~~~

@@ -196,13 +196,13 @@ Top-level ports (``fcb_top``)
    * - ``scan_in``
      - in
      - ``SCAN_CHAINS``
-     - ``clk``
+     - ``clk``, ``ring_clk`` for chain 57
      - west
      - scan data, broadcast to every partition and to the top's chains
    * - ``scan_out``
      - out
      - ``SCAN_CHAINS``
-     - ``clk``
+     - ``clk``, ``ring_clk`` for chain 57
      - west
      - scan data of the level chosen by ``scan_sel``
    * - ``scan_en``

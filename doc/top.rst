@@ -12,9 +12,25 @@ marked as ring cycles.
 Units and placement
 -------------------
 
-The strip is about 1,350 um long. The west block (about 60 um wide) holds the synchronizers, the
-time base, the MBIST controller and the ring master. The north channel carries the scenario spine,
-the broadcast pipeline and the scan-out select chain. The south channel holds the alignment slices.
+The die measures 1,490.832 x 213.840 um. The partitions stand in one row from x = 62.208 um to
+1,488.240 um and from y = 17.280 um to 185.760 um, with channels of 11.664 um between them. The first
+estimate of about 1,350 um for the strip is close to the eight partitions alone (1,344.4 um), without
+the west block and the seven channels. Inside the core, whose edge is 2.16 um from the die edge, the
+floorplan leaves a west block of 60.048 um, a north channel of 25.92 um and a south channel of
+15.12 um. The west block is planned for the synchronizers, the time base, the MBIST controller and the
+ring master. The north channel carries the scenario spine, the broadcast pipeline and the scan-out
+select chain. The south channel holds the alignment slices.
+
+The table gives the planned place of each unit. Only the epoch port register is held to a region
+(within 30 um of its pin), so the placer was free to move every other cell. In the routed layout of
+sign-off run 011 the west block holds little more than buffers and the epoch port register. The
+synchronizers, the time base, the MBIST controller, most of the ring master and the mid-strip registers
+of the epoch, MBIST start and reset paths stand in the north channel between x = 220 and 320 um, over
+the east end of ``u_part0`` and the west half of ``u_part1``. The scenario port and spine registers
+stand between x = 680 and 870 um. The drop registers lie along the north channel between x = 270 and
+1,240 um, not always above their own partition, and each slice lies mostly in the south channel under
+its partition. The places named in the sections below are the planned ones, and no cycle count
+depends on them.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +38,7 @@ the broadcast pipeline and the scan-out select chain. The south channel holds th
    * - Unit
      - Module
      - Instance
-     - Placed
+     - Planned place
    * - ``clk`` reset synchronizer and distribution
      - ``reset_dist``
      - ``u_reset_clk``
@@ -60,9 +76,11 @@ the broadcast pipeline and the scan-out select chain. The south channel holds th
      - ``u_scan_mux``
      - north channel, one stage above each partition
 
-The longest hop between two registers of the ``clk`` distribution is from the west block to the
-centre, about 650 um. That is 0.39 ns of repeated wire at SS and leaves room for a register and a
-gate in the 0.992 ns cycle.
+The longest hops between two registers of the ``clk`` distribution in that layout are about 910 um.
+They run from the mid-strip epoch register (x = 308 um) to the drop registers of ``u_part6`` and
+``u_part7`` (x = 1,217 um), and from the time base's ``mark_hold`` register to the slices of the same
+two partitions. Sign-off run 011 times them at SS with at least 174 ps of setup slack in the 0.992 ns
+cycle.
 
 Resets
 ------
@@ -310,8 +328,9 @@ levels are high at the controller's input register. The controller then records 
 
 ``BIST_CYCLES`` holds the number of cycles from S to the cycle in which the last done level is seen.
 The partitions raise ``bist_done`` in cycle S + 3 + 5,379 and the return path adds 3, so the
-controller sees it in S + 5,385 and a passing run reads 5,385, against the limit of 40,000 (FIGURE
-mbist_cycles).
+controller sees it in S + 5,385 and a passing run reads 5,385, against a limit of 39,999. Sign-off
+run 011 read 5,385 from ``BIST_CYCLES`` in the top testbench, and sign-off run 009 measured the 5,379
+cycles from ``bist_start`` at the partition input to ``bist_done`` in the partition testbench.
 
 Register map
 ------------
@@ -376,6 +395,12 @@ a chain of 2:1 muxes along the north channel, one stage above each partition, ru
 west and ending with the stage for the top's chains. Each stage passes its own partition's
 ``scan_out`` when ``scan_sel`` selects it and the value from the east otherwise. The chain is not
 registered, because shift runs at 100 MHz.
+
+Synthesis flattens the chain into one AND-OR select for each scan chain (three AO332 cells and an
+OR3). In the routed layout of sign-off run 011 all of ``u_scan_mux`` lies in the north channel, none
+of it in the west block. Of its 248 gates, 213 stand above ``u_part2`` (x = 511 to 600 um) and the
+rest above ``u_part3`` to ``u_part6``. Its 765 buffers run along the channel from x = 76 um to
+1,231 um.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,456 @@
+Integration notes
+=================
+
+roatan-fcb is a strip of 1,490.832 x 213.840 um between the scenario processor on its north edge and the
+DAC serializers on its south edge. Scenario updates enter at the middle of the north edge, and each
+partition's two sample streams leave on the south edge below that partition. The clocks, resets, epoch,
+register ring and scan ports use the west edge. The partition ``fcb_part`` is signed off (run 009). The
+top ``fcb_top`` passed every check of sign-off run 011 except static IR drop, so the strip is not signed
+off yet. Ports, formats and registers are specified in *Interface specification*, and every figure below
+names the run that made it.
+
+.. figure:: images/fcb_top_routed.png
+
+   The routed top of run 011, west end on the left.
+
+Outline and pins
+----------------
+
+The outline has been fixed since the RTL freeze. The eight partitions stand in one row in orientation R0,
+``u_part0`` at the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``fcb_top`` die
+     - 1,490.832 x 213.840 um
+   * - ``fcb_top`` core
+     - 1,486.512 x 209.520 um, 2.160 um inside the die
+   * - ``fcb_part`` die
+     - 168.048 x 168.480 um
+   * - origin of ``u_part`` k in the top
+     - (62.208 + 179.712 k, 17.280) um
+   * - channel between two partitions
+     - 11.664 um
+   * - layers
+     - signals on M1 to M7 at the top and M1 to M6 in a partition, power grid of the top on M8 and M9
+
+The pins of the routed top of run 011 are placed as below. The top's abstract in the hand-off views holds
+their exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``scen_valid``, ``scen_data``, ``scen_ready``
+     - north
+     - M5
+     - x 705.4 to 758.9 um, at the middle of the strip
+   * - ``smp_l1_iq``, ``smp_l1_valid``, ``smp_l2_iq``, ``smp_l2_valid``
+     - south
+     - M5
+     - below the output pins of each partition, table below
+   * - ``clk``
+     - west
+     - M4
+     - y 11.4 um
+   * - ``test_mode``
+     - west
+     - M4
+     - y 17.6 um
+   * - ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``epoch``, ``ring_in_*``, ``ring_out_*``, ``scan_in``,
+       ``scan_out``, ``scan_en``, ``scan_sel``
+     - west
+     - M4
+     - y 178.4 to 211.5 um
+
+Element k of each band (``smp_l1_iq`` bits 32k+31:32k with ``smp_l1_valid`` bit k, and the same on L2)
+leaves below ``u_part`` k, L1 in the west half of the partition and L2 in the east half.
+
+.. list-table:: South pins of the routed top of run 011
+   :header-rows: 1
+
+   * - Element
+     - Partition
+     - L1 pins
+     - L2 pins
+   * - 0
+     - x 62.2 to 230.3 um
+     - x 94.6 to 104.0 um
+     - x 197.2 to 205.8 um
+   * - 1
+     - x 241.9 to 410.0 um
+     - x 274.1 to 282.2 um
+     - x 370.0 to 385.4 um
+   * - 2
+     - x 421.6 to 589.7 um
+     - x 453.8 to 461.2 um
+     - x 549.7 to 565.1 um
+   * - 3
+     - x 601.3 to 769.4 um
+     - x 633.5 to 641.5 um
+     - x 729.4 to 744.7 um
+   * - 4
+     - x 781.1 to 949.1 um
+     - x 813.1 to 820.8 um
+     - x 909.1 to 924.3 um
+   * - 5
+     - x 960.8 to 1,128.8 um
+     - x 992.9 to 1,000.7 um
+     - x 1,088.8 to 1,104.1 um
+   * - 6
+     - x 1,140.5 to 1,308.5 um
+     - x 1,172.6 to 1,180.0 um
+     - x 1,268.6 to 1,283.9 um
+   * - 7
+     - x 1,320.2 to 1,488.2 um
+     - x 1,345.7 to 1,357.9 um
+     - x 1,448.3 to 1,463.5 um
+
+Clocks and port budgets
+-----------------------
+
+Both clocks enter on the west edge and are asynchronous to each other. ``clk`` runs at 0.992 ns in
+``func`` and ``mbist`` and at 10 ns in ``scan_shift``, and ``ring_clk`` runs at 10 ns in every mode.
+
+Every port budget of the top counts from the boundary clock phase, which is the mean arrival of ``clk`` at
+the top's registers, measured from the ``clk`` pin. The scenario processor and the DAC serializers must
+clock the registers that face the strip at that phase, within its window, at every corner. *Clocking and
+boundary timing* (Boundary clock phase) gives the phase and the window of each corner with their
+derivation. The phase follows the strip's clock tree and is restated there whenever the tree changes, so
+the neighbouring blocks take their values from that section.
+
+An input budget is the latest time after the phase at which the neighbour's data may reach the pin. An
+output budget is the time that the neighbour needs before its capturing edge, one period after the
+phase, its setup included. Every minimum delay is 0. The neighbour must therefore not change an input at
+the pin before the phase, and the strip keeps an output at its old value until the phase. As an example
+at SS, with the phase of 1.26 ns that the clocking document gives now, ``scen_data`` must be at its pins
+1.66 ns after the ``clk`` edge at the strip's ``clk`` pin, and ``scen_ready`` is at its pin by 1.852 ns
+for a capture at 2.252 ns.
+
+.. list-table:: Port budgets of ``fcb_top``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Modes
+   * - ``scen_valid``, ``scen_data``
+     - ``clk``
+     - 400 ps
+     -
+     - every mode
+   * - ``scen_ready``
+     - ``clk``
+     -
+     - 400 ps
+     - every mode
+   * - ``smp_l1_iq``, ``smp_l1_valid``, ``smp_l2_iq``, ``smp_l2_valid``
+     - ``clk``
+     -
+     - 450 ps
+     - every mode
+   * - ``epoch``
+     - ``clk``
+     - 500 ps
+     -
+     - every mode
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ``ring_clk``
+     - 5 ns
+     -
+     - every mode
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ``ring_clk``
+     -
+     - 5 ns
+     - every mode
+   * - ``scan_in`` and ``scan_out``, chains 0 to 56
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - ``scan_shift``
+   * - ``scan_in`` and ``scan_out``, chain 57
+     - ``ring_clk``
+     - 400 ps
+     - 400 ps
+     - ``scan_shift``
+
+The budgets hold for a BUFx4_ASAP7_75t_R driving every input and 4 fF on every output, as sign-off
+assumes.
+
+The ring ports count in the same way from the mean arrival of ``ring_clk`` at the top's registers, which
+the clocking document does not list. Sign-off run 011 measured it at 0.905, 0.660 and 0.518 ns at SS, TT
+and FF. A ring host whose registers are clocked earlier than that must hold its data at the pins for the
+difference, because the minimum input delay is 0.
+
+The other inputs have no budget. ``rst_n`` and ``ring_rst_n`` are asynchronous (Resets below).
+``scan_sel`` is static, set before a shift and held through it. ``scan_en`` and ``test_mode`` are held
+constant in every mode that sign-off times (Scan below). In ``func`` and ``mbist`` the scan ports carry
+nothing that is captured and are bounded by the 10 ns shift period alone.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and
+asynchronous at the pins, and each passes a two-flop synchronizer in the west block. Every reset inside
+the strip is synchronous, so both clocks must run while a reset is held. Each reset must be held low for
+at least 80 ns (8 ``ring_clk`` periods) at its pin. That length covers either reset alone and both
+together from power-up, as *Partition control* (Minimum reset lengths) derives.
+
+The two resets need no order. The domains leave reset independently, and no update is accepted until
+the later of the two has ended and the partitions' init pass is over. Each reset takes effect a fixed
+number of edges after its pin. Edge 1 is the first edge that samples the new level, and a synchronizer
+whose first flop resolves late adds one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Register
+     - Follows at
+   * - ``rst_n``
+     - ``clk`` reset register of every partition and of the ring master
+     - ``clk`` edge 5
+   * - ``ring_rst_n``
+     - ring reset register of the master and of every node
+     - ``ring_clk`` edge 3
+   * - ``ring_rst_n``
+     - ``scen_ready``
+     - ``clk`` edge 4 after that ``ring_clk`` edge 3
+
+After ``rst_n`` rises the partitions clear their seven macros (the init pass) and restart. Cycles below
+count from the cycle in which ``rst_n`` rises at the pin, as *Top level* (Cycle offsets) gives them, and
+each is one later with a late synchronizer flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 5
+     - the top and every partition out of reset, init pass begins
+   * - 258
+     - first cycle in which an epoch at the pin is taken
+   * - 261
+     - ``scen_ready`` high, if the ring reset has ended
+   * - 263
+     - partitions restart (Q)
+   * - 298
+     - first ``smp_l1_valid`` and ``smp_l2_valid`` pulses (Q + 35)
+
+The ring nodes leave reset in ring cycle 3 after ``ring_rst_n`` rises (4 with a late flop), so the host
+sends its first frame 5 ring cycles or more after the release.
+
+In normal start-up the scenario processor then writes the signal states, tables and band enables with
+scenario updates, and an epoch follows. The partitions restart 36 cycles after the epoch at the pin
+(Q = E + 36), the band enables take effect in that restart, and the first samples of the new schedule
+leave in Q + 35. All sixteen streams leave in the same cycle.
+
+Register ring
+-------------
+
+The host sends frames of three beats (header, address, data) into ``ring_in_*``, with ``ring_in_frame``
+high on the header beat. A frame passes the master and ``u_part0`` to ``u_part7`` and leaves ``ring_out_*``
+10 ring cycles after it entered, changed only by the node that it names. Writes are posted and reads are
+split. The value of a read is returned by a later collect frame to the same node. The header and the
+registers are given in *Interface specification* (Register ring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - writes and reads to one node
+     - at least 8 ring cycles (80 ns) from header to header
+   * - a write or read closer than that
+     - refused with busy, nothing done
+   * - frames to other nodes, and collects
+     - may follow any frame at once
+   * - collect after a read
+     - header 6 ring cycles or more after the read's header, which is the second frame after the read
+       when frames are sent back to back
+   * - an earlier collect
+     - returns valid clear, the read goes on, and a later collect returns the value
+
+The host checks busy and error in every returned header and repeats a refused request. The collect
+bound holds while ``clk`` runs at 0.992 ns, not in ``scan_shift``. Frames keep their spacing along the
+ring, so spacing at ``ring_in_*`` is spacing at every node.
+
+A ``clk`` reset has a window in which requests are lost without a flag. Let f be the ring cycle in which
+a node's ``clk`` reset register falls (``clk`` edge 5 after ``rst_n`` falls). A write or read whose header
+reaches that node in ring cycles f-3 to f+1 returns with busy and error clear, but most such requests are
+not performed. A read among them leaves nothing to collect, and the value held before it is gone. From
+f+2 to g+1, where g is the ring cycle in which the reset register rises, requests are refused with error,
+which the host sees, and from g+2 they are performed again. *Interface specification* (Register ring)
+gives the outcome of each cycle.
+
+A header reaches the master's node in the ring cycle in which it enters ``ring_in_*`` and the node of
+``u_part`` k k+1 ring cycles later, and f is never earlier than the ring cycle in which ``rst_n`` falls at
+the pin. A write or read is therefore performed if it enters at least 4 ring cycles before that cycle for
+the master and k + 5 ring cycles before it for ``u_part`` k. A host that sends no write or read in the
+12 ring cycles (120 ns) before it drives ``rst_n`` low loses none.
+
+Memory BIST
+-----------
+
+MBIST runs at the functional clock with ``scan_en`` and ``test_mode`` low, which is the ``mbist`` mode
+of the constraints. The host starts it and reads its results over the register ring:
+
+#. Write 1 to ``BIST_CTRL`` (node 8, address 0x02). The controller holds ``scen_ready`` low for 16 cycles
+   to drain the update path and then sends ``bist_start`` to all eight partitions in cycle S = C + 18,
+   where C is the ``clk`` cycle in which the write is performed.
+#. Each partition tests its seven macros in parallel with March C- on two backgrounds and then clears
+   them, in 5,379 cycles. ``scen_ready`` stays low and epochs are ignored.
+#. Read ``BIST_STATUS`` (node 8, 0x03) until done (bit 1) is set. A passing run reads ``BIST_CYCLES``
+   5,385 (top bench, run 011), so done is set about 5,400 cycles (5.4 us) after the write.
+#. If fail (bit 2) is set, ``BIST_FAIL_PARTS`` names the failing partitions, and each failing partition's
+   ``BIST_FAIL_MACRO`` and ``BIST_FAIL_ADDR`` give its failing macros and its first failing address.
+#. MBIST leaves every macro at zero, so the host writes the tables again and gives an epoch.
+
+.. list-table:: Result registers
+   :header-rows: 1
+
+   * - Node
+     - Address
+     - Register
+     - Bits
+   * - 8
+     - 0x03
+     - ``BIST_STATUS``
+     - 0 running, 1 done, 2 a failure in any partition
+   * - 8
+     - 0x04
+     - ``BIST_FAIL_PARTS``
+     - bit k set when partition k failed
+   * - 8
+     - 0x05
+     - ``BIST_CYCLES``
+     - cycles of the last run, saturating at 0xFFFF
+   * - k
+     - 0x02
+     - ``STATUS``
+     - 0 busy, 1 ``bist_done``, 2 ``bist_fail``
+   * - k
+     - 0x03
+     - ``BIST_FAIL_MACRO``
+     - bit m set when macro m failed
+   * - k
+     - 0x04
+     - ``BIST_FAIL_ADDR``
+     - 15 a failure was recorded, 10:8 index of the first failing macro, 7:0 its address
+
+*Partition control* (Memory map) lists all 56 macros with their instances, nodes, indices and result
+bits. A write to ``BIST_CTRL`` during a run is ignored. ``rst_n`` ends a run and clears its results,
+while ``ring_rst_n`` leaves it running, and its results can be read once the ring is out of reset.
+
+Scan
+----
+
+Scan uses mux-D flops, and every chain stays within one level and one clock. ``test_mode`` high opens
+every clock gate, and ``scan_en`` high makes every flop take its scan input. ``scan_in`` is broadcast to
+all eight partitions and to the top's own chains, so every level shifts in the same cycles, and
+``scan_sel`` chooses the level whose chains drive ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_sel``
+     - ``scan_out``
+   * - 0 to 7
+     - chains of ``u_part0`` to ``u_part7``
+   * - 8
+     - the top's own chains
+   * - 9 to 15
+     - 0
+
+Each level has 58 chains. The figures below are from the scan check of ``make checks`` on the layouts of
+run 011, whose partitions are the layout of run 009.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains on ``clk``
+     - Flops a chain
+     - Chain on ``ring_clk``
+     - Its flops
+     - Flops in all
+   * - ``fcb_part``, each instance
+     - 0 to 56
+     - 222 or 223
+     - 57
+     - 69
+     - 12,769
+   * - ``fcb_top``, own logic
+     - 0 to 56
+     - 50 or 51
+     - 57
+     - 88
+     - 2,982
+
+Shift runs at 10 ns on both ``clk`` and ``ring_clk`` (100 MHz), the ``scan_shift`` mode of the
+constraints. Chain 57 of every level holds the ``ring_clk`` flops, so ``ring_clk`` must shift with
+``clk``. Every level shifts whenever ``scan_en`` is high, so a load of all chains takes 223 shifts, the
+longest partition chain, while ``scan_out`` shows one level at a time. The flops have only an inverting
+output, so a chain may invert, and the chain list that the scan check writes gives the length and
+polarity of every chain. That check shifted a pattern through all 58 chains at every ``scan_sel`` value
+from 0 to 8, with both resets held low, and passed.
+
+The chains exist only in the netlists after layout. In the RTL a partition ties ``scan_out`` low and the
+top returns ``scan_in`` at ``scan_sel`` 8, so a simulation of the RTL does not shift. Of the scan
+operations only shift is timed. ``scan_en`` and ``test_mode`` are constant in every mode that sign-off
+times, so the change between shift and capture and a capture with ``test_mode`` high are not timed.
+
+Power
+-----
+
+Power is given at TT (0.70 V, 25 C) with the activity of the ``workload`` test of each level's bench.
+That activity comes from a simulation without cell delays, so glitch power is left out. The top counts
+each partition at the 40.4 mW recorded in run 009.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT
+     - Of which
+     - Run
+   * - ``fcb_part``
+     - 40.4 mW
+     - 30.4 mW in the seven SRAMs
+     - 009
+   * - ``fcb_top``
+     - 327.7 mW
+     - 323.3 mW in the eight partitions, 4.4 mW in the top's own logic
+     - 011
+
+Figures that rest on the SRAM views
+-----------------------------------
+
+The 56 SRAMs are fakeram macros, known only through abstract views: a LEF outline, a Liberty view at the
+typical corner and the simulation models in ``rtl/models``. The figures below rest on those views and are
+estimates. Cycle counts, reset edges and register maps come from the RTL and do not depend on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+   * - timing of every path to or from a macro pin, in the partition (run 009) and through the partition's
+       timing views at the top (run 011)
+     - the typical Liberty view, used at SS and FF with a 10% derate
+   * - the SRAMs' 30.4 mW of each partition's 40.4 mW (run 009), so 243 mW of the top's 327.7 mW
+       (run 011)
+     - the Liberty view and the requirements' assumption of 1.5 mW for each active SRAM, with all seven
+       of a partition counted active
+   * - the partition outline and so the strip
+     - the LEF sizes of the macros, 6,623 um2 of a partition's core
+   * - detection of a failing macro by MBIST
+     - the simulation models, made to fail with a stuck read bit
