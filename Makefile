@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 # sign-off command: lock, design rules and every bench run at both levels
 bench: | $(BUILD)
@@ -31,8 +32,9 @@ signoff: gds | $(BUILD)
 	$(MAKE) check-flat || status=1; \
 	exit $$status
 
-# hand-off views of both levels
+# hand-off views of both levels, then the tables and reports made from them
 handoff: handoff-views
+	$(MAKE) handoff-reports
 
 # the test command of the README, run by CI
 ci: | $(BUILD)
