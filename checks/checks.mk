@@ -18,11 +18,11 @@ TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
 	check-arrival check-floorplan check-targets check-faults check-scan-fault check-xprop-fault \
 	check-mbist-fault check-targets-fault
 
-checks: check-scan check-xprop check-mbist check-targets
+checks: check-scan check-xprop check-mbist check-targets check-bumps
 check-scan: check-scan-part check-scan-top
 check-xprop: check-xprop-rtl-part check-xprop-rtl-top check-xprop-synth-part check-xprop-synth-top \
 	check-xprop-netlist-part check-xprop-netlist-top
-check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault
+check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault
 
 # cell models
 # Zero-delay models written from the slow-corner Liberty of the three thresholds. Flops and latches update
@@ -226,29 +226,39 @@ check-flat-fault:
 		$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(FLAT)/fault.log)
 	grep -q 'setup -' $(FLAT)/fault.rpt
 
-# static drop estimates of the top mesh
-# The router's own drop analysis, with each partition's power from its recorded sign-off run put into the
-# TT view as leakage, on the built mesh and on two meshes of denser 2 um M8 and M9 straps. These are
-# estimates for choosing a mesh, not a check: sign-off read the built mesh two to four times worse.
+# static drop of the top
+# The router's own drop analysis with the kit's resistances as sign-off takes them, the power of each
+# instance from the top's last sign-off run and of each partition from its own, and the pads of the supply
+# model as sources. On the layout of run 011 it read the same 10.39% and 19.65% as sign-off. MESH (a grid
+# script) and IDEAL (layers taken as ideal) try other meshes on the same layout.
 IR := $(CHECKS)/ir
-.PHONY: ir-estimate
+IR_POWER ?= $(BUILD)/signoff/fcb_top/power/instances.tsv
+.PHONY: ir-estimate check-bumps check-bumps-fault
 ir-estimate:
-	mkdir -p $(IR)/views
-	cp $(PART)/views/fcb_part.lef $(PART)/views/fcb_part_ss.lib $(PART)/views/fcb_part_tt.lib \
-		$(PART)/views/fcb_part_ff.lib $(IR)/views/
-	power=$$(awk -F, '$$1 == "fcb_part" && $$2 == "power_mw" {printf "%.0f", $$3 * 1e9}' runs/signoff.csv); \
+	mkdir -p $(IR)
+	power=$$(awk -F, '$$1 == "fcb_part" && $$2 == "power_mw" {print $$3 / 1000}' runs/signoff.csv); \
 		test -n "$$power" && \
-		sed -i "s/^\(    area : .*\)$$/\1\n    cell_leakage_power : $$power;/" $(IR)/views/fcb_part_tt.lib
-	grep -q 'cell_leakage_power' $(IR)/views/fcb_part_tt.lib
-	python3 scripts/checks/ir_variant.py --grid flow/fcb_top/pdn.tcl --out $(IR)/built
-	python3 scripts/checks/ir_variant.py --grid flow/fcb_top/pdn.tcl --m8 2.0 1.6 10.8 --m9 2.0 1.6 10.8 \
-		--out $(IR)/pitch_10_8
-	python3 scripts/checks/ir_variant.py --grid flow/fcb_top/pdn.tcl --m8 2.0 1.6 7.2 --m9 2.0 1.6 7.2 \
-		--out $(IR)/pitch_7_2
-	PART_VIEWS=$(IR)/views CORNERS=tt SOURCES=$(IR)/built \
-		$(call layout,fcb_top,flow/checks/ir_estimate.tcl,$(IR)/built.log)
-	for variant in pitch_10_8 pitch_7_2; do \
-		MESH=$(IR)/$$variant.tcl PART_VIEWS=$(IR)/views CORNERS=tt SOURCES=$(IR)/$$variant \
-			$(call layout,fcb_top,flow/checks/ir_estimate.tcl,$(IR)/$$variant.log) || exit 1; \
+		awk -F'\t' -v part=$$power 'NR > 1 { watts = ($$2 == "fcb_part") ? part : $$6; \
+			if (watts > 0) printf "%s\t%s\n", $$1, watts }' $(IR_POWER) > $(IR)/power.tsv
+	test -s $(IR)/power.tsv
+	python3 scripts/power/bumps.py --grid flow/fcb_top/pdn.tcl --vsrc $(IR)/sources
+	for net in VDD VSS; do \
+		RESULTS=$(TOP) OUT=$(IR) PART_VIEWS=$(PART)/views POWER=$(IR)/power.tsv SOURCES=$(IR)/sources_$$net.csv \
+			NET=$$net openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/checks/ir_estimate.tcl \
+			> $(IR)/$$net.log 2>&1 || exit 1; \
 	done
-	grep -H 'Percentage drop' $(IR)/built.log $(IR)/pitch_10_8.log $(IR)/pitch_7_2.log
+	grep -H 'Percentage drop' $(IR)/VDD.log $(IR)/VSS.log
+
+# the sign-off sources are those that the supply model gives on the committed grid
+check-bumps:
+	mkdir -p $(IR)
+	python3 scripts/power/bumps.py --grid flow/fcb_top/pdn.tcl --toml $(IR)/bumps.toml
+	cmp $(IR)/bumps.toml signoff/fcb_top.bumps.toml
+
+# a grid with its M9 straps moved must not match
+check-bumps-fault:
+	mkdir -p $(IR)
+	sed 's/\(-layer M9 .* -offset\) [0-9.]*/\1 3.0/' flow/fcb_top/pdn.tcl > $(IR)/moved.tcl
+	! cmp -s $(IR)/moved.tcl flow/fcb_top/pdn.tcl
+	python3 scripts/power/bumps.py --grid $(IR)/moved.tcl --toml $(IR)/moved.toml
+	! cmp -s $(IR)/moved.toml signoff/fcb_top.bumps.toml

@@ -217,6 +217,69 @@ that are its supply pins. The top joins them with M7 straps and feeds them from 
 static IR-drop limit of 3% of a rail is split into 0.8% inside a partition and 2.2% at the top, because
 the drops of the two levels add. Each SRAM is counted at 1.5 mW.
 
+The top's mesh is sized for the current of each rail at TT. Sign-off run 011 gave 327.7 mW, of which
+323.3 mW is in the eight partitions at the 40.4 mW of their own run 009, so each rail carries about
+468 mA. The top's share of 2.2% is 15.4 mV a rail. Sign-off takes 0.401 ohm a square for M7, M8 and M9,
+8.2 ohm a cut for V6 and V7 and 6.3 ohm a cut for V8, so a 2 um strap on M8 or M9 has 0.2 ohm/um and
+the thick layers of the kit are no better than M7.
+
+Supply model
+~~~~~~~~~~~~
+
+The package is not chosen yet. The model below is taken from common flip-chip practice and is fixed
+ahead of the mesh. The package design must confirm it, and the drop must be analysed again if it
+differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumption
+     - Reason
+   * - Bumps
+     - copper pillars in a full area array at 130 um pitch
+     - the usual pitch of a flip-chip array on a standard organic substrate at this node
+   * - Pad
+     - 60 um square
+     - a pillar of about half the pitch
+   * - Pattern
+     - every bump over the strip is a supply bump, VDD and VSS alternating in both directions
+     - the strip lies inside the die and its signals run on-die to its neighbours
+   * - Place
+     - a column at the middle of the strip, rows 65 um above and below its centre line
+     - two rows fit over the 213.8 um strip; the eleven columns that fit whole leave the last 65 um at
+       each end without a pad
+   * - Feed
+     - each pad feeds every M9 strap of its net that runs under it, at points 2 um apart
+     - the pad and its vias tie those straps together; bump and package resistance are left out
+
+This gives 22 bumps over the strip, 11 a rail, so each carries about 42.5 mA. ``scripts/power/bumps.py``
+writes the feed points from the grid script into the sign-off configuration.
+
+Top mesh
+~~~~~~~~
+
+M8 and M9 carry no signals. The kit allows straps of at most 2 um on them, and the DRC deck wants 1 um
+between long edges, so the densest mesh has 2 um straps 1 um apart: one VDD and one VSS strap every 6 um,
+horizontal on M8 and vertical on M9. Each rail then covers a third of each layer, an effective sheet of
+1.2 ohm a square in the strap direction. A pad spreads its current into that sheet with a drop of about
+I R / 2 pi x ln(d / r), where d is about 130 um to the midpoint between pads of the rail and r is 34 um,
+the radius of a circle of the pad's area. For 42.5 mA this is about 11 mV, or 1.6%.
+
+M7 keeps 0.544 um straps, one of each rail every 10.8 um, across the whole strip. Over a partition they
+cross each rail's M6 supply pins every 5.4 um, 496 crossings a rail, and every M8 strap of their rail.
+The V8 arrays at M8 and M9 crossings have cuts at a 0.114 um pitch and the V6 arrays at 0.078 um, which
+keeps them at the deck's spacing.
+
+The router's drop analysis (``make ir-estimate``), given sign-off's resistances, power and feed points,
+read the old layout of run 011 at sign-off's own 10.39% and 19.65%, so it was used to size the mesh. On
+the routed top with this mesh it reads 1.92% on VDD and 1.91% on VSS, and sign-off's power and IR-drop
+checks read 1.92% and 1.91% (run 013). The rest of the drop is shared by the three upper
+layers: with M8 made ideal the estimate falls to 1.13%, with M9 to 1.30% and with M7 and V6 to 1.30%.
+M7 straps at twice the density would gain only 0.09%, so M7 keeps its pitch and its tracks for the top's
+vertical signals. The partition's own drop, 0.71% in run 009, adds to the top's, about 2.6% of the rail
+in all against the 3% of the requirement.
+
 Cell budget
 -----------
 
@@ -305,12 +368,16 @@ macros sit in the north corners and the delay-line macros in the south corners, 
 placed R0 or MY, with its pin edge facing the logic. Pins lie on M5 on the north and south edges and on
 M4 on the west and east edges.
 
-The top is a strip of 1,490.8 x 213.8 um (7.0 to 1). A west block 60 um wide holds the ring master, the
-MBIST controller, the time base, the reset synchronizers and the scan select. The eight partitions stand
-in one row with channels of 11.66 um. A north channel of 24 um carries the scenario and epoch spine, the BIST and
-scan broadcast and the scan-out chain, and a south channel holds the alignment slices under their
-partitions. Partitions route on M1 to M6. The top routes on M1 to M7 and keeps M8 and M9 for power, so
-long horizontal top wiring stays in the channels.
+The top is a strip of 1,490.8 x 213.8 um (7.0 to 1). The eight partitions stand in one row from x = 62.2
+to 1,488.2 um with channels of 11.66 um. West of them a block 60 um wide is planned for the ring master,
+the MBIST controller, the time base and the reset synchronizers. A north channel of 25.9 um (24 um
+requested, the die height rounded up to the 2.16 um grid) carries the scenario and epoch spine, the BIST
+and scan broadcast and the scan-out select chain, and a south channel holds the alignment slices under
+their partitions. Only the epoch port register is held to a region. In the routed layout of sign-off run
+011 the placer put the west block's units in the north channel over ``u_part0`` and ``u_part1``, and the
+scan-out select in the north channel, most of its gates above ``u_part2`` and its buffers along the
+channel (*Top level*, Units and placement and Scan-out select). Partitions route on M1 to M6. The top
+routes on M1 to M7 and keeps M8 and M9 for power, so long horizontal top wiring stays in the channels.
 
 The clock trees, the boundary clock phase that the neighbouring blocks must match, and the margins are
 specified in *Clocking and boundary timing*.

@@ -1,4 +1,4 @@
-include = "signoff/fcb_top.limits.toml"
+include = ["signoff/fcb_top.limits.toml", "signoff/fcb_top.bumps.toml"]
 design = "designs/fcb_top.json"
 
 [vars]
@@ -69,27 +69,6 @@ name = "fcb_part"
 lef = "$part/views/fcb_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/views/fcb_part_ss.lib", typical = "$part/views/fcb_part_tt.lib", fast = "$part/views/fcb_part_ff.lib" }
-
-# bumps
-# The package is not fixed yet. A flip-chip grid of about 130 um on each rail, in two rows over the strip, is
-# taken as the supply, each bump feeding the M9 strap under it.
-[power]
-sources.VDD = [
-  ["M9", 9.36, 52.4], ["M9", 9.36, 157.1], ["M9", 138.96, 52.4], ["M9", 138.96, 157.1],
-  ["M9", 268.56, 52.4], ["M9", 268.56, 157.1], ["M9", 398.16, 52.4], ["M9", 398.16, 157.1],
-  ["M9", 527.76, 52.4], ["M9", 527.76, 157.1], ["M9", 657.36, 52.4], ["M9", 657.36, 157.1],
-  ["M9", 786.96, 52.4], ["M9", 786.96, 157.1], ["M9", 916.56, 52.4], ["M9", 916.56, 157.1],
-  ["M9", 1046.16, 52.4], ["M9", 1046.16, 157.1], ["M9", 1175.76, 52.4], ["M9", 1175.76, 157.1],
-  ["M9", 1305.36, 52.4], ["M9", 1305.36, 157.1], ["M9", 1434.96, 52.4], ["M9", 1434.96, 157.1],
-]
-sources.VSS = [
-  ["M9", 49.36, 52.4], ["M9", 49.36, 157.1], ["M9", 178.96, 52.4], ["M9", 178.96, 157.1],
-  ["M9", 308.56, 52.4], ["M9", 308.56, 157.1], ["M9", 438.16, 52.4], ["M9", 438.16, 157.1],
-  ["M9", 567.76, 52.4], ["M9", 567.76, 157.1], ["M9", 697.36, 52.4], ["M9", 697.36, 157.1],
-  ["M9", 826.96, 52.4], ["M9", 826.96, 157.1], ["M9", 956.56, 52.4], ["M9", 956.56, 157.1],
-  ["M9", 1086.16, 52.4], ["M9", 1086.16, 157.1], ["M9", 1215.76, 52.4], ["M9", 1215.76, 157.1],
-  ["M9", 1345.36, 52.4], ["M9", 1345.36, 157.1], ["M9", 1474.96, 52.4], ["M9", 1474.96, 157.1],
-]
 
 [[inserted]]
 hold = { scan_en = 0 }
