@@ -83,9 +83,10 @@ At the top, ``clk`` climbs from its west pin into the north channel and runs eas
 partition row on a trunk of BUFx16f repeaters about 150 um apart. From there a distribution of equal
 branches runs along the north channel: to the middle of partitions 0 to 3 and of 4 to 7, then to the
 middle of each pair, then to a tap above each partition's clock pin, with BUFx16f repeaters at most 185 um
-apart and the same count on every branch of a level. Trunk and distribution are routed with a rule of
-double width and spacing, and clock nets of the top use M5 to M7, so that their horizontal wires take
-M6. ``ring_clk`` takes a parallel trunk of BUFx6f to the middle and a tree from its end.
+apart and the same count on every branch of a level. The distribution and the trunk's first and last nets
+are routed with a rule of double width and spacing; the seven middle nets of the trunk, about 890 um, are
+not, because the buffer insertion keeps the named net on the load side of each buffer. Clock nets of the
+top use M5 to M7, so that their horizontal wires take M6. ``ring_clk`` takes a parallel trunk of BUFx6f to the middle and a tree from its end.
 
 Each ``clk`` tap drives its partition's clock pin and two heads: one for the top's registers nearest that
 partition, and one for its clock gates. The gates hang on their own head, not on the leaves of the
@@ -109,7 +110,8 @@ The boundary clock phase of ``fcb_top`` is the mean arrival of ``clk`` at its re
 ``clk`` pin. Every port budget of the top counts from this phase, not from the pin, and the scenario
 processor and the DAC serializers must clock their own registers at the same phase. They are built on
 the same chip clock tree as this block, and their insertion delay must match the values below at every
-corner, within the same 30 ps that sign-off allows between a port register and the mean.
+corner, within 30 ps. Sign-off allows 49.6 ps between a port register and the mean, and the 30 ps window
+leaves the rest to the tree's own spread.
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +129,29 @@ corner, within the same 30 ps that sign-off allows between a port register and t
      - 0.78 ns
      - 0.75 to 0.81 ns
 
-These are the means that sign-off measured on the routed top of run 010 (1.256, 0.963 and 0.783 ns), and a
-later tree must keep its mean in these windows. The first plan of this section gave 1.10, 0.75 and 0.55 ns.
-Its SS value was built up from 675 um of trunk at 0.40 ns, a 590 um branch at 0.35 ns and the partition's
-0.35 ns, and it scaled the other corners as a BUFx12 stage scales (0.68 at TT, 0.50 at FF). The built tree
-misses that plan in two ways: the trunk and distribution take about 0.8 ps a micron at SS on the flow's
-extraction, not 0.6, and the wire delay, about a quarter of the whole, does not speed up with the corner, so
-TT and FF keep 0.77 and 0.62 of the SS value. The phase moved to what the strip gives; a faster trunk, on
-wider M6, would lower all three rows together, and the neighbouring blocks would then follow the new values.
+The phase is the tree's own. The horizontal clock wire can use only M6, whose routed trunk has about
+12.7 ohm/um and 0.14 fF/um on the flow's extraction. For a BUFx16f line on that wire the delay per micron at
+SS is lowest, 0.445 ps/um, with repeaters 150 to 175 um apart, where the trunk's stand. The path from the
+``clk`` pin to the farthest partition tap is 1,583 um, which the floorplan can't shorten, so the
+distribution needs at least 0.71 ns at SS; built, it takes 0.78 to 0.82 ns to the taps, since each branch
+stage drives two branches. The partition's own tree adds 0.31 ns, and sign-off's extraction reads the top's
+tree about 0.1 ns slower than the flow's. That gives 1.26 ns at SS. The wire delay, about a quarter of the
+whole, does not speed up with the corner, so TT and FF keep 0.77 and 0.62 of the SS value.
+
+The first plan of this section gave 1.10, 0.75 and 0.55 ns, from 0.6 ps a micron for the trunk and from
+scaling the other corners as a BUFx12 stage scales. The values in the table are restated to the means that
+sign-off measured on the built tree (1.256, 0.963 and 0.783 ns in run 010; 1.262, 0.968 and 0.788 ns in run
+011), because the trunk is slower than planned and wire delay does not scale. One attempt at a faster
+distribution (run 014: a wider rule on every trunk net, other repeater spacings, no tap buffers) took at
+most 42 ps from the SS mean and lost the ``epoch`` window, so it was dropped. A later tree must keep its
+mean in these windows, or the neighbouring blocks follow the new values.
+
+``ring_clk`` has its own phase: its mean arrival at the top's ring registers was 0.905, 0.660 and 0.518 ns
+at SS, TT and FF in sign-off run 011, and the ring ports' budgets count from it.
 
 Run 008 had a mean of 1.58 ns at SS, because every sink group was delayed to the latest gated branch. The
 distribution of equal branches, the heads of their own for the clock gates and the balance on global routes
-(``flow/fcb_top/cts.tcl``) brought it to 1.256 ns, with every port register within 30 ps of the mean at
-every corner.
+(``flow/fcb_top/cts.tcl``) brought it to 1.256 ns.
 
 The constraints apply the phase as external clock latency. Each port delay of the top is given with
 ``at_mean_arrival``, which names the register nearest the mean arrival as the reference pin once the tree
@@ -154,9 +166,11 @@ register at its own, each with 5% variation and no common path credit, so about 
 from setup at SS and from hold at FF; ``epoch``, with 500 ps of its 992 ps taken outside, keeps about
 30 ps of window at SS. The hold rounds pad such a path with RVT buffers, which cost 2.4 to 3.8 ps at SS for
 each ps they give at FF. A stage of its own after the hold rounds (``flow/fcb_top/port_eco.tcl``) measures
-every input port path at SS, TT and FF, one session a corner, moves the cells of each path that lacks 15 ps
+every input port path at SS, TT and FF, one session a corner, moves the cells of each path that lacks 25 ps
 of hold to SLVT, whose delay changes less between corners, and replaces its hold buffers one by one with the
-SLVT delay cell HB2xp67, then with HB3xp67 and HB4xp67, until hold and setup both keep 15 ps. Hold buffers
+SLVT delay cell HB2xp67, then with HB3xp67 and HB4xp67, until hold keeps 25 ps and setup 15 ps. Sign-off,
+extracting again, read ``epoch`` about 11 ps shorter on each side than the flow did and ``scen_valid``'s
+hold at FF 21 ps shorter. Hold buffers
 inside a unit count as well as those of the top, and a path that no step improves is left as it was.
 
 Port budgets

@@ -21,8 +21,9 @@ set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_4_eco"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_5_port"}]
 
 # Margins over zero, in ps, on the flow's extraction. Sign-off, extracting again and choosing its reference
-# register itself, read the tightest port 11 ps shorter on each side than this extraction did.
-set hold_margin 15.0
+# register itself, read epoch 11 ps shorter on each side than this extraction did, and scen_valid's hold at
+# FF 21 ps shorter.
+set hold_margin 25.0
 set setup_margin 15.0
 set delay_cells {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 

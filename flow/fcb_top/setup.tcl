@@ -16,3 +16,8 @@ read_lef $part_views/fcb_part.lef
 foreach corner $corners {
   read_liberty -corner $corner $part_views/fcb_part_$corner.lib
 }
+
+# setup margin of the hold rounds on the routed top
+# Sign-off read a 900 um hop of the time base 5 ps short at SS where the flow's extraction left it 0.8 ps
+# over, so the rounds keep 20 ps.
+set eco_setup_margin 20
