@@ -26,8 +26,8 @@ bench: | $(BUILD)
 # project's own checks on the final netlists and the flat timing of both levels
 signoff: gds | $(BUILD)
 	status=0; \
-	signoff run signoff/fcb_part.toml --out $(BUILD)/signoff/fcb_part || status=1; \
-	signoff run signoff/fcb_top.toml --out $(BUILD)/signoff/fcb_top || status=1; \
+	signoff run signoff/fcb_part.toml --record --out $(BUILD)/signoff/fcb_part || status=1; \
+	signoff run signoff/fcb_top.toml --record --out $(BUILD)/signoff/fcb_top || status=1; \
 	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) check-flat || status=1; \
 	exit $$status
