@@ -120,14 +120,14 @@ leaves the rest to the tree's own spread.
      - Boundary clock phase (insertion delay from the ``clk`` pin)
      - Window
    * - SS, 0.63 V, 100 C
-     - 1.26 ns
-     - 1.23 to 1.29 ns
+     - 1.29 ns
+     - 1.26 to 1.32 ns
    * - TT, 0.70 V, 25 C
-     - 0.96 ns
-     - 0.93 to 0.99 ns
+     - 0.99 ns
+     - 0.96 to 1.02 ns
    * - FF, 0.77 V, 0 C
-     - 0.78 ns
-     - 0.75 to 0.81 ns
+     - 0.81 ns
+     - 0.78 to 0.84 ns
 
 The phase is the tree's own. The horizontal clock wire can use only M6, whose routed trunk has about
 12.7 ohm/um and 0.14 fF/um on the flow's extraction. For a BUFx16f line on that wire the delay per micron at
@@ -135,19 +135,22 @@ SS is lowest, 0.445 ps/um, with repeaters 150 to 175 um apart, where the trunk's
 ``clk`` pin to the farthest partition tap is 1,583 um, which the floorplan can't shorten, so the
 distribution needs at least 0.71 ns at SS; built, it takes 0.78 to 0.82 ns to the taps, since each branch
 stage drives two branches. The partition's own tree adds 0.31 ns, and sign-off's extraction reads the top's
-tree about 0.1 ns slower than the flow's. That gives 1.26 ns at SS. The wire delay, about a quarter of the
+tree about 0.1 ns slower than the flow's, and the dense M8 supply straps above the M6 and M7 clock wires
+add about 25 ps more at every corner. That gives 1.29 ns at SS. The wire delay, about a quarter of the
 whole, does not speed up with the corner, so TT and FF keep 0.77 and 0.62 of the SS value.
 
 The first plan of this section gave 1.10, 0.75 and 0.55 ns, from 0.6 ps a micron for the trunk and from
 scaling the other corners as a BUFx12 stage scales. The values in the table are restated to the means that
 sign-off measured on the built tree (1.256, 0.963 and 0.783 ns in run 010; 1.262, 0.968 and 0.788 ns in run
-011), because the trunk is slower than planned and wire delay does not scale. One attempt at a faster
+011; 1.288, 0.994 and 0.813 ns in run 015, with the top's new supply mesh), because the trunk is slower
+than planned, wire delay does not scale, and the mesh loads the clock wires. One attempt at a faster
 distribution (run 014: a wider rule on every trunk net, other repeater spacings, no tap buffers) took at
 most 42 ps from the SS mean and lost the ``epoch`` window, so it was dropped. A later tree must keep its
 mean in these windows, or the neighbouring blocks follow the new values.
 
-``ring_clk`` has its own phase: its mean arrival at the top's ring registers was 0.905, 0.660 and 0.518 ns
-at SS, TT and FF in sign-off run 011, and the ring ports' budgets count from it.
+``ring_clk`` has its own phase: its mean arrival at the top's ring registers was 0.974, 0.711 and 0.560 ns
+at SS, TT and FF in sign-off run 015 (0.905, 0.660 and 0.518 ns in run 011, before the new mesh), and the
+ring ports' budgets count from it.
 
 Run 008 had a mean of 1.58 ns at SS, because every sink group was delayed to the latest gated branch. The
 distribution of equal branches, the heads of their own for the clock gates and the balance on global routes

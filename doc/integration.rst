@@ -4,14 +4,13 @@ Integration notes
 roatan-fcb is a strip of 1,490.832 x 213.840 um between the scenario processor on its north edge and the
 DAC serializers on its south edge. Scenario updates enter at the middle of the north edge, and each
 partition's two sample streams leave on the south edge below that partition. The clocks, resets, epoch,
-register ring and scan ports use the west edge. The partition ``fcb_part`` is signed off (run 009). The
-top ``fcb_top`` passed every check of sign-off run 011 except static IR drop, so the strip is not signed
-off yet. Ports, formats and registers are specified in *Interface specification*, and every figure below
+register ring and scan ports use the west edge. Both levels are signed off: one ``make signoff`` from a
+clean checkout (run 015) ended in SIGNOFF PASS for ``fcb_part`` and for ``fcb_top``. Ports, formats and registers are specified in *Interface specification*, and every figure below
 names the run that made it.
 
 .. figure:: images/fcb_top_routed.png
 
-   The routed top of run 011, west end on the left.
+   The routed top of run 015, west end on the left.
 
 Outline and pins
 ----------------
@@ -129,9 +128,9 @@ An input budget is the latest time after the phase at which the neighbour's data
 output budget is the time that the neighbour needs before its capturing edge, one period after the
 phase, its setup included. Every minimum delay is 0. The neighbour must therefore not change an input at
 the pin before the phase, and the strip keeps an output at its old value until the phase. As an example
-at SS, with the phase of 1.26 ns that the clocking document gives now, ``scen_data`` must be at its pins
-1.66 ns after the ``clk`` edge at the strip's ``clk`` pin, and ``scen_ready`` is at its pin by 1.852 ns
-for a capture at 2.252 ns.
+at SS, with the phase of 1.29 ns that the clocking document gives now, ``scen_data`` must be at its pins
+1.69 ns after the ``clk`` edge at the strip's ``clk`` pin, and ``scen_ready`` is at its pin by 1.882 ns
+for a capture at 2.282 ns.
 
 .. list-table:: Port budgets of ``fcb_top``
    :header-rows: 1
@@ -186,8 +185,7 @@ The budgets hold for a BUFx4_ASAP7_75t_R driving every input and 4 fF on every o
 assumes.
 
 The ring ports count in the same way from the mean arrival of ``ring_clk`` at the top's registers, which
-the clocking document does not list. Sign-off run 011 measured it at 0.905, 0.660 and 0.518 ns at SS, TT
-and FF. A ring host whose registers are clocked earlier than that must hold its data at the pins for the
+the clocking document gives (0.974, 0.711 and 0.560 ns at SS, TT and FF in sign-off run 015). A ring host whose registers are clocked earlier than that must hold its data at the pins for the
 difference, because the minimum input delay is 0.
 
 The other inputs have no budget. ``rst_n`` and ``ring_rst_n`` are asynchronous (Resets below).
@@ -427,9 +425,37 @@ each partition at the 40.4 mW recorded in run 009.
      - 30.4 mW in the seven SRAMs
      - 009
    * - ``fcb_top``
-     - 327.7 mW
-     - 323.3 mW in the eight partitions, 4.4 mW in the top's own logic
-     - 011
+     - 327.5 mW
+     - 323.3 mW in the eight partitions, 4.2 mW in the top's own logic
+     - 015
+
+Supply
+------
+
+The strip takes VDD and VSS from the package through bumps over it. The package is not chosen yet, and
+the top's grid was sized for the model below, which the package design must confirm (design
+specification, Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumption
+   * - bumps
+     - copper pillars in a full area array at 130 um pitch, 60 um pads
+   * - pattern
+     - every bump over the strip a supply bump, VDD and VSS alternating in both directions
+   * - place
+     - a column at the middle of the strip (x = 745.416 um), rows at y = 41.92 and 171.92 um, eleven
+       columns from x = 95.416 to 1,395.416 um; the west pad of the lower row is VDD
+   * - current
+     - about 468 mA a rail at TT, 42.5 mA a bump
+
+The top's grid has 2 um M8 and M9 straps, one of each rail every 6 um, and reaches the partitions' M6
+supply pins through M7 straps. Its static drop at TT is 1.92% on VDD and 1.91% on VSS in sign-off (run
+013), against the top's 2.2%, and a partition's own drop is 0.71% (run 009). A bump array of another
+pitch, pad or place changes these figures, and the drop must then be analysed again
+(``make ir-estimate`` with the new points in ``scripts/power/bumps.py``).
 
 Figures that rest on the SRAM views
 -----------------------------------
@@ -444,10 +470,10 @@ estimates. Cycle counts, reset edges and register maps come from the RTL and do 
    * - Figure
      - Rests on
    * - timing of every path to or from a macro pin, in the partition (run 009) and through the partition's
-       timing views at the top (run 011)
+       timing views at the top (run 015)
      - the typical Liberty view, used at SS and FF with a 10% derate
-   * - the SRAMs' 30.4 mW of each partition's 40.4 mW (run 009), so 243 mW of the top's 327.7 mW
-       (run 011)
+   * - the SRAMs' 30.4 mW of each partition's 40.4 mW (run 009), so 243 mW of the top's 327.5 mW
+       (run 015)
      - the Liberty view and the requirements' assumption of 1.5 mW for each active SRAM, with all seven
        of a partition counted active
    * - the partition outline and so the strip

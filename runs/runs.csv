@@ -30,3 +30,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,fcb_top,port ECO,func,29.6,0,19.5,,0,,,epoch path to SLVT with HB2xp67 delay cells; 367 broadcast buffers to BUFx6f (flow extraction)
 011,fcb_top,sign-off,all,18.1,,8.0,,0,,,epoch setup at SS and hold at FF; electrical and slack pass
 012,fcb_top,ir estimate,,,,,,,,,router's drop analysis at TT: built mesh 4.96% and 5.33%; 2 um straps every 7.2 um 1.93%
+013,fcb_top,power and IR,func,,,,,,,,bump model 130 um pitch 60 um pads; 2 um M8 and M9 straps every 6 um; sign-off 1.92% VDD and 1.91% VSS (run 011: 10.4% and 19.6%)
+014,fcb_top,clock tree,func,,,,,,,,four tries at a faster distribution; best 42 ps off the SS mean but epoch window lost; dropped
+015,both,make signoff,all,2.3,,1.7,,0,,,clean clone of 4cc807b: SIGNOFF PASS fcb_part (27 passed) and fcb_top (28 passed); own checks and flat timing pass; IR 1.92% and 1.91%

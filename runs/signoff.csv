@@ -18,16 +18,16 @@ fcb_part,wire_length_um,312136
 fcb_top,bench_l1_cycles_per_sample,56
 fcb_top,bench_l2_cycles_per_sample,72
 fcb_top,bench_mbist_cycles,5385
-fcb_top,cell_area_um2,3398.04
+fcb_top,cell_area_um2,3274.32
 fcb_top,core_area_um2,311454
 fcb_top,die_area_um2,318800
 fcb_top,excepted_endpoints,3100
 fcb_top,exceptions,22
-fcb_top,hold_slack_ns,0.007999
+fcb_top,hold_slack_ns,0.001679
 fcb_top,max_delays_ns,10.992
 fcb_top,period_ns,0.992
-fcb_top,power_mw,327.71
-fcb_top,setup_slack_ns,0.018087
+fcb_top,power_mw,327.478
+fcb_top,setup_slack_ns,0.002346
 fcb_top,synth_cells,7130
 fcb_top,timed_endpoints,23814
-fcb_top,wire_length_um,699402
+fcb_top,wire_length_um,699797
