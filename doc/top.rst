@@ -496,7 +496,7 @@ Unit benches
 ------------
 
 The benches in ``tests/unit/top`` run in Verilator and in the four-state simulator (``run``, with
-``SIM=poppy`` for the latter). The figures below are from seeds 1 to 3 in Verilator and seed 1 in
+``SIM=four-state`` for the latter). The figures below are from seeds 1 to 3 in Verilator and seed 1 in
 the four-state simulator, all passing.
 
 .. list-table::

@@ -117,8 +117,12 @@ picture-routed-fcb_part: $(PART)/6_final.odb
 check-fcb_part: $(PART)/3_place.odb
 	$(call layout,fcb_part,flow/checks/floorplan.tcl,$(PART)/check.log)
 
+# cores of an early sign-off run, all of the machine's unless EARLY_JOBS is given
+EARLY_JOBS ?=
+early_jobs = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+
 early-fcb_part: $(PART)/3_place.odb
-	signoff run signoff/fcb_part.toml --early $(PART)/3_place.def
+	signoff run signoff/fcb_part.toml --early $(PART)/3_place.def $(early_jobs)
 
 # cell counts at three filter lengths
 # Each build takes a copy of the package with TAPS changed and leaves the committed one alone.
@@ -202,7 +206,7 @@ check-fcb_top: $(TOP)/3_place.odb
 	$(call layout,fcb_top,flow/checks/floorplan.tcl,$(TOP)/check.log)
 
 early-fcb_top: $(TOP)/synth.v
-	signoff run signoff/fcb_top.toml --early $(TOP)/synth.v
+	signoff run signoff/fcb_top.toml --early $(TOP)/synth.v $(early_jobs)
 
 # partition abstract for the top: a LEF and one Liberty view for each corner, each in a session of its own
 $(PART)/views/fcb_part.lef: $(PART)/6_final.odb $(call stamped,flow/fcb_part/abstract.tcl)

@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/comb
 SEEDS ?= 1 2 3 4
 RTL := $(ROOT)/rtl/fcb_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/chan_acc.sv $(ROOT)/rtl/chan_comb.sv
-BENCH := icg_cell.sv comb_tb.sv
+BENCH := $(ROOT)/tests/unit/icg_model.sv comb_tb.sv
 
 .PHONY: all l1 l2
 

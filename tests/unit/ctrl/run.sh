@@ -31,7 +31,7 @@ bench fcb_part_tb \
   rtl/nav_buf.sv rtl/part_ctrl.sv rtl/ranging_code.sv rtl/register_bank.sv rtl/ring_node.sv \
   rtl/ring_regs.sv rtl/shared_port.sv rtl/sig_gen.sv rtl/signed_multiplier.sv rtl/sine_table.sv \
   rtl/state_port.sv rtl/sync_2ff.sv rtl/synth_fir.sv rtl/synth_ifft.sv rtl/upd_apply.sv \
-  rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv tests/unit/ctrl/icg_model.sv \
+  rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv tests/unit/icg_model.sv \
   tests/unit/ctrl/fcb_part_tb.sv
 
 exit $status

@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/synth/unit
 CONFIGS ?= 1_8 1_12 1_16 2_8 2_12 2_16
 RTL := $(addprefix $(ROOT)/rtl/,fcb_pkg.sv clock_gate.sv signed_multiplier.sv register_bank.sv \
        synth_ifft.sv synth_fir.sv)
-BENCH := icg_model.sv synth_tb.sv
+BENCH := $(ROOT)/tests/unit/icg_model.sv synth_tb.sv
 
 .PHONY: all $(CONFIGS)
 
