@@ -1,15 +1,7 @@
 set results $::env(RESULTS)
 set out $::env(OUT)
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_64x256 fakeram_256x64} {
-  read_lef $lef_dir/$macro.lef
-}
-read_lef $::env(PART_VIEWS)/fcb_part.lef
+set block_name fcb_top
+source flow/read_lefs.tcl
 read_def $results/6_final.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
