@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all bench ci signoff handoff clean
+.PHONY: all bench ci signoff release handoff clean
 
 all: model bench
 
@@ -33,6 +33,11 @@ signoff: gds | $(BUILD)
 	exit $$status
 
 # hand-off views of both levels, then the tables and reports made from them
+# the release bars on both levels; the partition first, since the top reads the partition's power from its run
+release: gds | $(BUILD)
+	signoff run signoff/fcb_part.toml --release --out $(BUILD)/signoff/fcb_part
+	signoff run signoff/fcb_top.toml --release --out $(BUILD)/signoff/fcb_top
+
 handoff: handoff-views
 	$(MAKE) handoff-reports
 
