@@ -230,13 +230,17 @@ gds: gds-fcb_part gds-fcb_top
 # hand-off views
 # GDS, netlist, parasitics, the constraints as the final timing read them and the abstract (LEF and
 # Liberty for each corner), for both levels.
+# The platform's extraction has one set of rules, so the SPEF of each corner holds the same parasitics;
+# each corner gets its own file so that a corner's analysis names its own.
 HANDOFF := $(BUILD)/handoff
 handoff-views: gds timing-final-fcb_part timing-final-fcb_top $(TOP)/views/fcb_top.lef
 	mkdir -p $(HANDOFF)
 	for level in fcb_part fcb_top; do \
 		cp $(FLOW)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
 		cp $(FLOW)/$$level/6_final.v $(HANDOFF)/$$level.v; \
-		cp $(FLOW)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
+		for corner in ss tt ff; do \
+			cp $(FLOW)/$$level/6_final.spef $(HANDOFF)/$${level}_$$corner.spef; \
+		done; \
 		for mode in func mbist scan_shift; do \
 			cp $(FLOW)/$$level/6_final_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; \
 		done; \
