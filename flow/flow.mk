@@ -232,9 +232,11 @@ gds: gds-fcb_part gds-fcb_top
 # Liberty for each corner), for both levels.
 # The platform's extraction has one set of rules, so the SPEF of each corner holds the same parasitics;
 # each corner gets its own file so that a corner's analysis names its own.
+# The views of an earlier hand-off are removed first, so that the folder holds only this build's.
 HANDOFF := $(BUILD)/handoff
 handoff-views: gds timing-final-fcb_part timing-final-fcb_top $(TOP)/views/fcb_top.lef
 	mkdir -p $(HANDOFF)
+	find $(HANDOFF) -maxdepth 1 -type f -delete
 	for level in fcb_part fcb_top; do \
 		cp $(FLOW)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
 		cp $(FLOW)/$$level/6_final.v $(HANDOFF)/$$level.v; \
