@@ -798,7 +798,64 @@ module fcb_part_tb;
     end
   endtask
 
-  // odd epoch, then epochs over a visit
+  // A band reads u_bias only in block cycles 32 to 309, so a combiner word changed after that and put
+  // back before the next block must never be heard.
+  localparam int BIAS_CHANGE = 320;
+  localparam int BIAS_RESTORE = 620;
+  localparam logic [63:0] BIAS_OTHER = {-16'sd20000, 16'sd12000, 16'sd8000, -16'sd8000};
+
+  task automatic bias_between_reads(input int slot);
+    logic [127:0] words[4];
+    logic [127:0] word;
+    longint times[4];
+    longint block;
+    longint start;
+    longint target;
+    bit found;
+    for (int band = 1; band <= 2; band++) begin
+      found = 1'b0;
+      for (int i = 0; i < update_count; i++) begin
+        if (update_words[i][UPD_TABLE_LSB +: 4] == TABLE_BIAS
+            && update_words[i][UPD_ADDR_LSB +: 8] == 8'(128 * (band - 1) + 4 * slot)) begin
+          words[2 * band - 1] = for_this_partition(update_words[i]);
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("the case has no combiner word for slot %0d of L%0d", slot, band));
+        return;
+      end
+      words[2 * band - 2] = words[2 * band - 1];
+      words[2 * band - 2][63:0] = BIAS_OTHER;
+      block = band == 1 ? L1_BLOCK_CYCLES : L2_BLOCK_CYCLES;
+      start = restart_q + ((cycle + UPDATE_GAP - restart_q) / block + 1) * block;
+      times[2 * band - 2] = start + BIAS_CHANGE;
+      times[2 * band - 1] = start + BIAS_RESTORE;
+    end
+
+    // both bands in time order
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (times[j] < times[i]) begin
+          target = times[i];
+          times[i] = times[j];
+          times[j] = target;
+          word = words[i];
+          words[i] = words[j];
+          words[j] = word;
+        end
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      target = times[i] < last_update + UPDATE_GAP ? last_update + UPDATE_GAP : times[i];
+      block = words[i][UPD_ADDR_LSB + 7] ? L2_BLOCK_CYCLES : L1_BLOCK_CYCLES;
+      note($sformatf("combiner word %0d written in cycle %0d of the block", words[i][UPD_ADDR_LSB +: 8],
+                     (target - restart_q) % block));
+      update_at(target, words[i]);
+    end
+  endtask
+
+  // odd epoch and a combiner word changed between reads, then epochs over a visit
   task automatic run_epochs();
     longint target;
     logic [31:0] epochs[1];
@@ -814,6 +871,7 @@ module fcb_part_tb;
     pulse_epoch(target);
     expect_restart(target + EPOCH_TO_RESTART);
     compare_after_restart("oddepoch");
+    bias_between_reads(3);
     wait_compared(180, 140);
     stop_comparing();
 
