@@ -1150,10 +1150,81 @@ module fcb_top_tb;
   endtask
 
 
+  // cycles from a BIST_CTRL write performed on the clk side to bist_start leaving the controller
+  localparam int BIST_CTRL_TO_START = 18;
+
+  // rising edges in ps, as the clock processes place them
+  function automatic longint ring_edge_ps(input longint ring_cycle);
+    return longint'(1000.0 * ring_phase + 500.0 * ring_period)
+           + longint'(1000.0 * ring_period) * (ring_cycle - 1);
+  endfunction
+
+  function automatic longint clk_edges_by(input longint at_ps);
+    longint half;
+    half = longint'(500.0 * clk_period);
+    return at_ps < half ? 0 : (at_ps - half) / (2 * half) + 1;
+  endfunction
+
+  // The restart that ends MBIST is placed one cycle after a strobe of the old schedule of one band,
+  // where a slice that kept running through MBIST would flag an alignment error. A TIME_BASE read
+  // gives the cycle in which the master performs a request, and the BIST_CTRL write is performed as
+  // many clk edges later as lie between the two launching ring edges.
+  task automatic start_bist_on_strobe(input int band, output longint low_from, output int write_id);
+    int read_id;
+    int collect_id;
+    longint read_header;
+    longint write_header;
+    longint performed;
+    longint predicted;
+    longint strobe;
+    longint restart;
+    int period;
+    read_header = ring_slot();
+    read_id = host.post_at(read_header, MASTER, RING_CMD_READ, {8'h00, REG_TIME_BASE}, 16'h0);
+    collect_id = host.post_at(read_header + NODE_SPACING + COLLECT_READY, MASTER, RING_CMD_COLLECT,
+                              {8'h00, REG_TIME_BASE}, 16'h0);
+    host.wait_frame(read_id);
+    host.wait_frame(collect_id);
+    if (!host.accepted(read_id) || !host.valid_flag(collect_id)) begin
+      fail("TIME_BASE read before MBIST returned no value");
+    end
+    performed = restart_q + longint'(host.frames[collect_id].data_out[12:0]);
+    performed += (cycle - performed) / FRAME_CYCLES * FRAME_CYCLES;
+
+    write_header = ring_slot() + 16;
+    write_id = host.post_at(write_header, MASTER, RING_CMD_WRITE, {8'h00, REG_BIST_CTRL}, 16'h0001);
+    predicted = performed + clk_edges_by(ring_edge_ps(write_header + 3))
+                - clk_edges_by(ring_edge_ps(read_header + 3));
+
+    // old schedule restarted well before the drain
+    period = band == 1 ? L1_SAMPLE_CYCLES : L2_SAMPLE_CYCLES;
+    strobe = predicted + BIST_CTRL_TO_START + BIST_READY + READY_BEFORE_RESTART - 1;
+    restart = strobe - ((band == 1 ? L1_OUT_PHASE : L2_OUT_PHASE) + 2);
+    while (restart > predicted - 40) begin
+      restart -= period;
+    end
+    note($sformatf("BIST_CTRL write predicted in cycle %0d, restart placed in %0d", predicted, restart));
+    pulse_epoch(restart - EPOCH_TO_RESTART);
+    expect_restart(restart);
+
+    low_from = -1;
+    while (low_from < 0) begin
+      @(posedge clk);
+      if (scen_ready === 1'b0) begin
+        low_from = cycle;
+      end
+    end
+    if (low_from - 4 != predicted) begin
+      fail($sformatf("bench schedule: BIST_CTRL write performed in cycle %0d, predicted %0d", low_from - 4,
+                     predicted));
+    end
+  endtask
+
   // MBIST with an update offered throughout. Afterwards every table but the signal states is written,
   // so a state word left set by the test would be heard. Part way through, a failed partition already
   // reports it, while the controller's summary and partition list stay clear until the last done.
   task automatic run_mbist(input bit faulty);
+    int write_id;
     logic [3:0] nodes[$];
     logic [15:0] expected[$];
     logic [15:0] macros[$];
@@ -1165,20 +1236,16 @@ module fcb_top_tb;
     logic [15:0] value;
     power_up();
     to_cycle(ready_due + 8);
+    start_bist_on_strobe(faulty ? 2 : 1, low_from, write_id);
+
+    // update offered from the drain on, and no sample after bist_start
+    @(negedge clk);
     scen_valid = 1'b1;
     scen_data = enable_word();
-    ring_write(MASTER, REG_BIST_CTRL, 16'h0001);
-    @(negedge clk);
-
-    // scen_ready low through drain and run
-    low_from = -1;
-    while (low_from < 0) begin
-      @(posedge clk);
-      if (scen_ready === 1'b0 && cycle - last_accept > 100) begin
-        low_from = last_accept + 1;
-      end
-    end
+    to_cycle(low_from - 4 + BIST_CTRL_TO_START + 6);
     halt_streams(cycle);
+    host.wait_frame(write_id);
+    expect_flags(write_id, 1'b0, 1'b0, "write to BIST_CTRL");
     ring_expect(MASTER, REG_BIST_STATUS, 16'h0007, 16'h0001);
 
     // part way, after every failure
@@ -1215,6 +1282,7 @@ module fcb_top_tb;
       fail($sformatf("BIST_CYCLES reads %0d, expected %0d", value, BIST_CYCLES_EXPECTED));
     end
     ring_expect(MASTER, REG_BIST_FAIL_PARTS, 16'hffff, faulty ? 16'(FAULT_PARTS) : 16'h0000);
+    ring_expect(MASTER, REG_ALIGN_ERR, 16'hffff, 16'h0000);
     partition_nodes(nodes);
     expected.delete();
     macros.delete();
@@ -1378,6 +1446,25 @@ module fcb_top_tb;
     end
   endfunction
 
+  // A u_bias update arrives one cycle before L1 slot 14 of the second frame, where L1 leaves the
+  // port free, and is written before L2 reads the same word (taps of slot 1) in the next cycle.
+  // Partition 7 takes no update and follows the model, and the others must agree with each other.
+  // Signal 1 is first put back on slot 1 at full gain, because the sweeps may have moved it.
+  localparam int BIAS_FREE_CYCLE = FRAME_CYCLES + L1_BLOCK_CYCLES + 32 + 20 * NUM_CHAN;
+  localparam logic [7:0] BIAS_L2_TAPS_SLOT1 = 8'd133;
+  localparam logic [63:0] SLOT1_FULL_GAIN = 64'h0011_ffff;
+
+  task automatic bias_after_last_slot();
+    longint accept;
+    accept = restart_q + FRAME_CYCLES - 2 * L2_BLOCK_CYCLES;
+    if (!slot_free(accept)) begin
+      fail($sformatf("bench schedule: state update in cycle %0d collides with another", accept));
+    end
+    offer_at(accept, update_word(8'h7f, TABLE_STATE_L2, 2'd3, 8'd1, SLOT1_FULL_GAIN));
+    accept = restart_q + BIAS_FREE_CYCLE - 1 - UPDATE_STAGES;
+    offer_at(accept, update_word(8'h7f, TABLE_BIAS, 2'd0, BIAS_L2_TAPS_SLOT1, 64'hc000_0000_0000_0000));
+  endtask
+
   task automatic run_updates();
     longint epoch_cycle;
     power_up();
@@ -1399,7 +1486,8 @@ module fcb_top_tb;
     foreach (plan[i]) begin
       offer_at(plan[i].accept, plan[i].word);
     end
-    to_cycle(plan[plan.size() - 1].accept + 130 * L1_SAMPLE_CYCLES);
+    bias_after_last_slot();
+    to_cycle(restart_q + BIAS_FREE_CYCLE + 5 * L2_BLOCK_CYCLES);
     if (l1_differences == 0 || l2_differences == 0) begin
       fail($sformatf("the swept updates changed no sample (%0d on L1, %0d on L2)", l1_differences,
                      l2_differences));
