@@ -33,4 +33,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,fcb_top,power and IR,func,,,,,,,,bump model 130 um pitch 60 um pads; 2 um M8 and M9 straps every 6 um; sign-off 1.92% VDD and 1.91% VSS (run 011: 10.4% and 19.6%)
 014,fcb_top,clock tree,func,,,,,,,,four tries at a faster distribution; best 42 ps off the SS mean but epoch window lost; dropped
 015,both,make signoff,all,2.3,,1.7,,0,,,clean clone of 4cc807b: SIGNOFF PASS fcb_part (27 passed) and fcb_top (28 passed); own checks and flat timing pass; IR 1.92% and 1.91%
-016,both,hand-off,all,,,,,,,,make handoff after run 015 in its clone: views of both levels, pin and scan tables, flat timing and drop reports in 6 minutes
+016,both,hand-off,all,,,,,,,,"make handoff after run 015 in its clone: views of both levels, pin and scan tables, flat timing and drop reports in 6 minutes"
+017,both,release,all,2.3,,1.7,,0,,,make release on dbd7e5a beside the lock: SIGNOFF PASS fcb_part (29 passed) and fcb_top (30 passed); figures equal run 015; mutants part 26/30 and 19/20; top 27/30 and 16/20
