@@ -10,11 +10,12 @@ memory BIST and scan.
 
 ![routed top level](doc/images/fcb_top_routed.png)
 
-Both levels are **signed off**. One `make signoff` from a clean clone of commit `4cc807b` (run 015) built
-the partition and the top from synthesis to GDS, with the eight partitions merged into the top, and ended
-in SIGNOFF PASS for `fcb_part` (27 passed) and for `fcb_top` (28 passed), with the project's own checks
-and flat timing passing. `signoff/pending` is empty. Figures below name the run that made them; each run's
-record in `runs/` names its commit. The release run (`signoff run --release`) has not been made yet.
+Both levels are **signed off** and released. One `make signoff` from a clean clone of commit `4cc807b`
+(run 015) built the partition and the top from synthesis to GDS, with the eight partitions merged into the
+top, and ended in SIGNOFF PASS at both levels, with the project's own checks and flat timing passing. The
+release run (run 017, `make release` on commit `dbd7e5a`) judged the same layouts with the release bars
+and ended in SIGNOFF PASS for `fcb_part` (29 passed) and `fcb_top` (30 passed). `signoff/pending` is
+empty. Figures below name the run that made them; each run's record in `runs/` names its commit.
 
 ## Targets and results
 
@@ -35,8 +36,8 @@ record in `runs/` names its commit. The release run (`signoff run --release`) ha
 | scan chains | at most 250 flops, none across a boundary | 223 partition, 88 top, none across | `make checks`, run 015 |
 | updates and epoch to every partition | same cycle, within 5 cycles | same cycle, 4 cycles after the pin | `make checks`, run 015 |
 | sixteen streams aligned | same cycle | same cycle, first sample 35 cycles after a restart | `make checks`, run 015 |
-| coverage | 90% of lines and branches | top 99.6% / 99.3%, partition 100% / 99.7% | run 015 |
-| mutants | 85% of all, 70% of control | partition 86.7% and 85%, top 86.7% and 75% | run 015 |
+| coverage | 90% of lines and branches | top 99.6% / 99.3%, partition 100% / 99.7% | run 017 |
+| mutants | 85% of all, 70% of control | partition 86.7% and 95%, top 90% and 80% | run 017 |
 | partition cells | 28,000 planned, 56,000 ceiling | 38,823 synthesized (plan corrected in the design specification) | run 015 |
 | top cells | 14,000 planned, 28,000 ceiling | 7,130 synthesized | run 015 |
 | die area | at most 28,313 um2 partition, 318,800 um2 top | 28,312.7 and 318,800 um2 | run 015 |
@@ -51,13 +52,12 @@ Closed: the specification (`doc/`), the reference model and its cases, the RTL o
 testbenches with coverage and mutants over their bars, constraints of both levels in every mode, both levels
 routed and streamed with their ECO stages, the top's supply (a bump model fixed from flip-chip practice and
 an M8 and M9 mesh sized for it, run 013), the project's own checks on the routed netlists (scan shift through
-every chain, four-state, MBIST, targets, bump points, flat timing), hand-off views and tables, coverage in CI,
-and CI under its 20-minute aim: `make ci` took 13 min 48 s from a clean clone of commit `9fbc852` with an
-empty HOME (9 passed, 0 failed).
+every chain, four-state, MBIST, targets, bump points, flat timing), hand-off views and tables, the release
+run of both levels (run 017), coverage in CI, and CI under its 20-minute aim: `make ci` took 15 min 37 s from a clean clone of commit `dbd7e5a` with an
+empty HOME (9 passed, 0 failed), beside the release run.
 
 Open:
 
-- Release 1.0: `signoff run --release` on both levels has not been run, so no commit is named as released.
 - The top's input port windows pass at sign-off with little left: `epoch` setup +2.3 ps at SS and
   `scen_valid` hold +1.7 ps at FF (run 015). Sign-off times a port from the register it finds nearest its
   own mean arrival, taken early, and the flow's constraints from the register nearest the flow's mean, so
@@ -72,11 +72,36 @@ Open:
 - A ring request that reaches a node in the few ring cycles before the node sees its `clk` side enter reset
   returns with clean flags although it is not performed (the table in the interface specification,
   Register ring). The node can't know of a reset that its synchronizer has not passed yet.
+- Twelve mutants of sign-off's draw survive the benches (five in the partition, seven at the top, run 017).
+  Each was rebuilt by hand and changes no output that the specified inputs reach in a bench run; the
+  reasons are in `runs/017-release.rst`. Mutant 103 of the partition is proved equivalent only when its
+  proof finishes within sign-off's time limit.
+- The benches compare the sample ports only while a valid is high, although the port registers are
+  specified to hold the last sample between strobes, and the top bench's `updates` run compares only
+  partition 7 with the reference model.
+- The three SPEF files of each level hold the same parasitics, because the platform's extraction has one
+  set of rules.
 - In its two-corner sessions the layout tool drops the unconditioned non-unate arcs from A and B to Y that
   the kit's SIMPLE RVT FF Liberty adds to XOR2 and XNOR2, because the linked SS cells have no such arcs.
   Both inputs stay timed at FF through the conditional arcs, and the flat check and sign-off, which read
   the FF Liberty alone, time every arc; the layout's hold through those cells reads up to 8 ps better
   than with the FF Liberty alone.
+
+## Release 1.0
+
+Release 1.0 is commit `dbd7e5a`. `make release` on a fresh clone of it ran `signoff run --release` (sign-off
+1.6d) on the partition and then on the top:
+
+```
+SIGNOFF PASS fcb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS fcb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+Its layouts are those of run 015, rebuilt from the same flow inputs, and the three bench tests added after
+that run change only `tb/`. The record is `runs/017-release.rst`. The own checks on the routed netlists
+(scan shift at both levels, MBIST, targets, flat timing) passed on the same build, and `make handoff` wrote
+the hand-off views from it (run 018). Commits after the release change documents only; the design builds
+from `dbd7e5a` with `make gds`.
 
 ## RTL freeze
 
@@ -99,15 +124,15 @@ After freeze, an RTL change needs a reason from a report, a review or a failing 
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make gds` | both levels from synthesis to GDS, ECO stages included |
 | `make signoff` | `make gds`, the whole sign-off of each level with `--record`, the own checks on the routed netlists and flat timing |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, then the pin, scan, flat timing and drop reports in `build/handoff/reports/` |
+| `make release` | after `make gds`: `signoff run --release` on the partition and then on the top, whose power reads the partition's run |
+| `make handoff` | after `make signoff` or `make release`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of each mode, of both levels, in `build/handoff/`, then the pin, scan, flat timing and drop reports in `build/handoff/reports/` |
 | `make checks CHECK_STAGE=6_final check-flat` | scan shift, four-state, MBIST, target, bump and flat timing checks |
 | `make ir-estimate` | the router's static drop analysis of the top with sign-off's resistances, power and feed points |
 
-From a fresh clone, `make signoff` took 187 minutes on this 15-core machine (run 015) and `make handoff`
-after it 6 minutes (run 016). `make handoff` needs the layouts and both levels' sign-off runs in `build/`;
+From a fresh clone, `make signoff` took 187 minutes on this 15-core machine (run 015), `make release`
+79 minutes after `make gds` (run 017) and `make handoff` after it 3 minutes (run 018). `make handoff` needs the layouts and both levels' sign-off runs in `build/`;
 its views land in `build/handoff/` and its reports in `build/handoff/reports/`, and it rewrites
-`doc/partition_pins.rst` and `doc/scan_chains.rst`. Each level has one SPEF, since the platform's
-extraction has one set of rules.
+`doc/partition_pins.rst` and `doc/scan_chains.rst`.
 
 The project needs the `signoff` command, which is its sign-off, and the team's synthesis, layout,
 simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`. It also
