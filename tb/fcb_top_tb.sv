@@ -309,6 +309,38 @@ module fcb_top_tb;
     @(negedge clk);
   endtask
 
+  // port data between strobes
+  longint                  hold_free_from;
+  longint                  hold_free_to;
+  bit [NUM_PARTS-1:0]      holding[2];
+  logic [32*NUM_PARTS-1:0] held[2];
+
+  // A clk reset may return the port data to its reset value, one edge later with a late synchronizer
+  // flop, so the hold is not judged from the first cycle the reset can reach the slices until they
+  // have surely left it. test_mode opens every clock gate and scan_en shifts every flop, so both must
+  // be low as well.
+  always @(posedge clk) begin
+    if ((cycle >= hold_free_from && cycle < hold_free_to) || scan_en !== 1'b0 || test_mode !== 1'b0) begin
+      holding[0] = '0;
+      holding[1] = '0;
+    end else begin
+      check_hold(0, smp_l1_valid, smp_l1_iq);
+      check_hold(1, smp_l2_valid, smp_l2_iq);
+    end
+  end
+
+  function automatic void check_hold(input int band, input logic [NUM_PARTS-1:0] valid,
+                                     input logic [32*NUM_PARTS-1:0] iq);
+    for (int e = 0; e < NUM_PARTS; e++) begin
+      if (holding[band][e] && valid[e] === 1'b0 && iq[32*e +: 32] !== held[band][32*e +: 32]) begin
+        fail($sformatf("l%0d element %0d changed between strobes in cycle %0d, from %h to %h", band + 1, e,
+                       cycle, held[band][32*e +: 32], iq[32*e +: 32]));
+      end
+      held[band][32*e +: 32] = iq[32*e +: 32];
+      holding[band][e] = 1'b1;
+    end
+  endfunction
+
   // ring access
   task automatic ring_write(input logic [3:0] node, input logic [7:0] address, input logic [15:0] data);
     int id;
@@ -403,6 +435,7 @@ module fcb_top_tb;
     @(negedge clk);
     rst_n = 1'b1;
     clk_release = cycle;
+    hold_free_to = clk_release + RESET_STAGES + 1;
     note($sformatf("rst_n rises in ring cycle %0d", host.cycle));
     ready_quiet_from = cycle + 1;
     ready_due = clk_release + READY_AFTER_RESET;
@@ -859,12 +892,15 @@ module fcb_top_tb;
     clk_assert = cycle;
     note($sformatf("rst_n falls in ring cycle %0d", host.cycle));
     halt_streams(clk_assert + RESET_STAGES + 1);
+    hold_free_from = clk_assert + RESET_STAGES + 1;
+    hold_free_to = 64'h7fff_ffff_ffff_ffff;
     ready_quiet_from = clk_assert + RESET_STAGES + 2;
     ready_quiet_to = 64'h7fff_ffff_ffff_ffff;
     ready_due = -1;
     #(RESET_NS);
     rst_n = 1'b1;
     clk_release = cycle;
+    hold_free_to = clk_release + RESET_STAGES + 1;
     note($sformatf("rst_n rises in ring cycle %0d", host.cycle));
     note($sformatf("rst_n low from cycle %0d to %0d", clk_assert, clk_release));
     ready_due = clk_release + READY_AFTER_RESET;
@@ -1579,6 +1615,9 @@ module fcb_top_tb;
     return target;
   endfunction
 
+  // Both bands use an output phase of 32, so their samples reach the slices together every 504 cycles.
+  localparam int SAMPLE_PATTERN = 504;
+
   // odd epoch, then epochs over a visit
   task automatic run_epochs();
     longint epoch_cycle;
@@ -1597,6 +1636,16 @@ module fcb_top_tb;
     compare_after_restart("oddepoch");
     wait_compared(160, 125);
     stop_comparing();
+
+    // The restart falls on a cycle in which a sample of each band reaches the slices. Both are dropped,
+    // and the port data must keep the samples released before.
+    epoch_cycle = restart_q + L1_OUT_PHASE + 1 - EPOCH_TO_RESTART;
+    while (epoch_cycle < cycle + 4) begin
+      epoch_cycle += SAMPLE_PATTERN;
+    end
+    pulse_epoch(epoch_cycle);
+    expect_restart(epoch_cycle + EPOCH_TO_RESTART);
+    to_cycle(restart_q + L1_FIRST + 1);
 
     for (int offset = 0; offset < L2_VISIT_CYCLES; offset++) begin
       epoch_cycle = visit_phase(40 + offset) - UPDATE_STAGES;
@@ -1629,6 +1678,10 @@ module fcb_top_tb;
     restart_q = 0;
     clk_release = 0;
     ring_release = 0;
+    hold_free_from = 0;
+    hold_free_to = 64'h7fff_ffff_ffff_ffff;
+    holding[0] = '0;
+    holding[1] = '0;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
