@@ -5,9 +5,10 @@ Top level
 that serves them all: reset synchronizers and their distribution, the scenario update distributor,
 the broadcast of the epoch and of the MBIST start, the time base with its restart sequencer, an
 output alignment slice under each partition, the MBIST controller, the register-ring master and the
-scan-out select chain. Every register of the top uses a synchronous reset, and the reset
-synchronizers sample the raw reset pins as data. Cycle numbers count ``clk`` cycles unless they are
-marked as ring cycles.
+scan-out select chain. The top's control registers use a synchronous reset, and the reset
+synchronizers sample the raw reset pins as data. The pipelines between the port registers and the
+partitions, the MBIST result pipeline back from them, and each slice's hold and port data registers
+carry no reset. Cycle numbers count ``clk`` cycles unless they are marked as ring cycles.
 
 Units and placement
 -------------------
@@ -138,7 +139,7 @@ This design has 3 (the synchronizer's two flops and the partition input).
    * - Reset
      - Effect at the top
    * - ``rst_n``
-     - Every ``clk`` register of the top returns to its reset value. ``scen_ready`` is low, the
+     - Every ``clk`` control register of the top returns to its reset value. ``scen_ready`` is low, the
        slices stop and drop any held sample, the MBIST controller returns to idle and clears its
        results, ``ALIGN_ERR`` is cleared and the time base holds 0. The ring master answers
        requests to node 8 with the error flag while it sees its ``clk`` side in reset, and passes
