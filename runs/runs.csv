@@ -36,3 +36,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,both,hand-off,all,,,,,,,,"make handoff after run 015 in its clone: views of both levels, pin and scan tables, flat timing and drop reports in 6 minutes"
 017,both,release,all,2.3,,1.7,,0,,,make release on dbd7e5a beside the lock: SIGNOFF PASS fcb_part (29 passed) and fcb_top (30 passed); figures equal run 015; mutants part 26/30 and 19/20; top 27/30 and 16/20
 018,both,hand-off,all,,,,,,,,make handoff after run 017 in its clone: views of both levels and reports in 2 min 47 s; tables changed only in the run number; handoff-faults pass
+019,fcb_top,bench,all,,,,,,,,"port data held between strobes checked in every run (3f26d02); bench, coverage, gatesim and mutants pass on 0067582 (27/30 and 16/20)"
