@@ -76,9 +76,10 @@ Open:
   Each was rebuilt by hand and changes no output that the specified inputs reach in a bench run; the
   reasons are in `runs/017-release.rst`. Mutant 103 of the partition is proved equivalent only when its
   proof finishes within sign-off's time limit.
-- The benches compare the sample ports only while a valid is high, although the port registers are
-  specified to hold the last sample between strobes, and the top bench's `updates` run compares only
-  partition 7 with the reference model.
+- The partition bench compares its sample pins only while a valid is high, since the partition's
+  interface does not specify the data between valids, and the top bench's `updates` run compares only
+  partition 7 with the reference model. The top bench checks the held port data in every cycle since
+  run 019.
 - The three SPEF files of each level hold the same parasitics, because the platform's extraction has one
   set of rules.
 - In its two-corner sessions the layout tool drops the unconditioned non-unate arcs from A and B to Y that
@@ -100,7 +101,8 @@ SIGNOFF PASS fcb_top: 30 passed; not applicable: frozen, antenna, rebuilt, fault
 Its layouts are those of run 015, rebuilt from the same flow inputs, and the three bench tests added after
 that run change only `tb/`. The record is `runs/017-release.rst`. The own checks on the routed netlists
 (scan shift at both levels, MBIST, targets, flat timing) passed on the same build, and `make handoff` wrote
-the hand-off views from it (run 018). Commits after the release change documents only; the design builds
+the hand-off views from it (run 018). Commits after the release change documents and add one top bench
+check, that the port data hold between strobes (run 019, not judged by a release run); the design builds
 from `dbd7e5a` with `make gds`.
 
 ## RTL freeze
