@@ -53,8 +53,8 @@ testbenches with coverage and mutants over their bars, constraints of both level
 routed and streamed with their ECO stages, the top's supply (a bump model fixed from flip-chip practice and
 an M8 and M9 mesh sized for it, run 013), the project's own checks on the routed netlists (scan shift through
 every chain, four-state, MBIST, targets, bump points, flat timing), hand-off views and tables, the release
-run of both levels (run 017), coverage in CI, and CI under its 20-minute aim: `make ci` took 15 min 37 s from a clean clone of commit `dbd7e5a` with an
-empty HOME (9 passed, 0 failed), beside the release run.
+run of both levels (run 017), coverage in CI, and CI under its 20-minute aim: `make ci` took 10 min 29 s from a clean clone of commit `82d0d4c` with an
+empty HOME (9 passed, 0 failed), and 15 min 37 s on the release commit beside the release run.
 
 Open:
 
