@@ -169,14 +169,28 @@ following table gives. Every other beat leaves the node unchanged.
      - otherwise
      - unchanged
      - none
-   * - none
-     - any
+   * - status
+     - lost flag set
+     - error set
+     - the flag is cleared, unless a request is lost in the same cycle
+   * - status
+     - otherwise
      - unchanged
      - none
 
-A read or write frame carries its data beat through unchanged. A collect is never refused and never
-crosses, so it may follow any frame at once. A read whose crossing is cut by a ``clk`` reset never
-becomes ready, and the host repeats it.
+A read or write frame carries its data beat through unchanged. A collect or status frame is never
+refused and never crosses, so it may follow any frame at once. A read whose crossing is cut by a
+``clk`` reset never becomes ready, and the host repeats it.
+
+Lost flag
+~~~~~~~~~
+
+The node's ring side keeps one more flop, the lost flag. It is set in the cycle in which the
+synchronized ``ack`` returns with the error flag (a request absorbed by the ``clk`` side in reset) and in
+the data beat of a request that the node does not launch because its ``clk`` side is in reset by then. A
+ring reset holds it set. A status header clears it, and a set in the same cycle wins over the clear. The
+master's node is the same module and has the same flag. *Interface specification* (Register ring) gives
+the outcome of every request around both resets.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -242,12 +256,13 @@ Resets of the node
      - keeps running. Frames pass, and a write or read to the node gets error set from the second
        ``ring_clk`` edge after the reset register falls until the second edge after it rises. The
        interface specification (Register ring) gives the outcome of every request around that window.
-       A held read value stays held.
+       A held read value stays held, and the lost flag keeps its value and records the requests that
+       the reset cuts.
      - ``SCRATCH`` and the MBIST results return to their reset values. A request that reaches it during
        the reset is absorbed and never performed.
    * - ``ring_rst_n`` alone
      - returns to idle. The output beat is idle during the reset, so frames in the node are lost. The
-       held read value is dropped, and a partly received frame is forgotten.
+       held read value is dropped, a partly received frame is forgotten, and the lost flag is set.
      - keeps its registers. A request already launched completes (a write is performed), and the
        ring side treats the crossing as in progress until ``ack`` has fallen.
 

@@ -244,7 +244,9 @@ each is one later with a late synchronizer flop.
      - first ``smp_l1_valid`` and ``smp_l2_valid`` pulses (Q + 35)
 
 The ring nodes leave reset in ring cycle 3 after ``ring_rst_n`` rises (4 with a late flop), so the host
-sends its first frame 5 ring cycles or more after the release.
+sends its first frame 5 ring cycles or more after the release. Every node's lost flag is set at that
+point, so the host's start-up reads the nine flags once with status frames (Register ring below). After a
+scan test both resets are applied again before functional use.
 
 In normal start-up the scenario processor then writes the signal states, tables and band enables with
 scenario updates, and an epoch follows. The partitions restart 36 cycles after the epoch at the pin
@@ -281,19 +283,48 @@ The host checks busy and error in every returned header and repeats a refused re
 bound holds while ``clk`` runs at 0.992 ns, not in ``scan_shift``. Frames keep their spacing along the
 ring, so spacing at ``ring_in_*`` is spacing at every node.
 
-A ``clk`` reset has a window in which requests are lost without a flag. Let f be the ring cycle in which
-a node's ``clk`` reset register falls (``clk`` edge 5 after ``rst_n`` falls). A write or read whose header
-reaches that node in ring cycles f-3 to f+1 returns with busy and error clear, but most such requests are
-not performed. A read among them leaves nothing to collect, and the value held before it is gone. From
-f+2 to g+1, where g is the ring cycle in which the reset register rises, requests are refused with error,
-which the host sees, and from g+2 they are performed again. *Interface specification* (Register ring)
-gives the outcome of each cycle.
+Every node keeps a lost flag, which a status frame (command 0) reads in the error bit of its header and
+clears. The flag is set when a write or read that left the node with busy and error clear is not
+performed because the node's ``clk`` side entered reset, and it is set by every ring reset. Error in a
+status header reports a loss, not a refusal, so the host does not repeat the status frame. A frame that
+must pass every node unchanged, such as a filler, names a node from 9 to 15, because a command 0 frame to
+a node from 0 to 8 now clears its flag.
 
+A header that leaves with clean flags shows only that the node took the request. A status frame whose
+header reaches the node 6 ring cycles or more after the request's header (the second frame after it when
+frames are sent back to back) returns error clear only if every request before it was performed. The
+host uses the flag as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Host action
+   * - after ring reset and start-up
+     - send a status frame to each of nodes 0 to 8. Each returns error set and clears its flag.
+   * - after a ``rst_n`` pulse
+     - once the ``clk`` side has left reset, send a status frame to every node that received writes or
+       reads since its last clean status read. Error set means that one or more of them were not
+       performed: repeat the reads, and rewrite the registers (the reset has returned them to their
+       reset values in any case).
+   * - after a ``ring_rst_n`` pulse
+     - send a status frame to each node. Every one returns error set, because frames on the ring were
+       lost. Repeat every read still waiting for a collect, and every write sent since the last clean
+       status read of its node.
+   * - in normal operation
+     - optional. A status read that returns error clear confirms every request to that node that
+       reached it 6 ring cycles or more before the status header.
+
+*Interface specification* (Register ring) gives the outcome of each request around both resets. A
+``clk`` reset loses requests whose headers reach the node in ring cycles f-3 to f+1 (f+2 when a
+synchronizer resolves late), where f is the ring cycle in which the node's ``clk`` reset register falls.
 A header reaches the master's node in the ring cycle in which it enters ``ring_in_*`` and the node of
 ``u_part`` k k+1 ring cycles later, and f is never earlier than the ring cycle in which ``rst_n`` falls at
-the pin. A write or read is therefore performed if it enters at least 4 ring cycles before that cycle for
-the master and k + 5 ring cycles before it for ``u_part`` k. A host that sends no write or read in the
-12 ring cycles (120 ns) before it drives ``rst_n`` low loses none.
+the pin. A host that sends no write or read in the 12 ring cycles (120 ns) before it drives ``rst_n`` low
+loses none, and the flags stay clear.
+
+In release 1.0 the nodes kept no flag and command 0 frames passed unchanged. Requests in the window above
+returned with clean flags and were lost without a trace.
 
 Memory BIST
 -----------

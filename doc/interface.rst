@@ -45,15 +45,19 @@ What each reset does alone:
        lost, because the partitions clear all seven macros once the reset ends (init pass).
        ``scen_ready`` and the sample valids stay low until the init pass is over. Ring requests
        that reach a node while its ring side sees the ``clk`` side in reset are answered with the
-       error flag (cycles in Register ring). Ring frames keep moving.
+       error flag, and those taken just before are not performed and set the node's lost flag
+       (cycles in Register ring). The lost flags keep their values. Ring frames keep moving.
    * - ``ring_rst_n`` alone
      - The ring master and every node return to idle and drop any held read data. Frames on the
-       ring are lost. The ``clk`` domain carries on, and its registers keep their values.
+       ring are lost, and every node's lost flag is set. The ``clk`` domain carries on, and its
+       registers keep their values.
        ``scen_ready`` is low while ``ring_rst_n`` holds the ring master, because the reset that ends
        last governs every transfer into the partitions.
    * - both
-     - Both of the above. The domains leave reset independently. A port accepts no transfer until
-       the later of the two has ended and the init pass is over.
+     - Both of the above. The domains leave reset independently. The update port accepts no
+       transfer until the later of the two has ended and the init pass is over. The ring nodes
+       answer frames once the ring reset has ended, and refuse writes and reads with error until
+       their ``clk`` side has left reset.
 
 Each pin passes a two-flop synchronizer and then registers of equal depth to every user, so a reset
 takes effect a fixed number of edges after the pin. Edges below are rising edges, and edge 1 is the
@@ -296,13 +300,14 @@ so a frame leaves 10 cycles after it enters.
      - 0 to 7 partition, 8 ring master
    * - 11:10
      - command
-     - 0 none, 1 write, 2 read, 3 collect
+     - 0 status, 1 write, 2 read, 3 collect
    * - 9
      - busy
      - set by the addressed node when it refused the request
    * - 8
      - error
-     - set by the addressed node when its ``clk`` side was in reset
+     - set by the addressed node when its ``clk`` side was in reset, or in a status frame when a
+       request may have been lost
    * - 7
      - valid
      - set by the addressed node in a collect frame that carries read data
@@ -310,8 +315,9 @@ so a frame leaves 10 cycles after it enters.
      - tag
      - passed unchanged for the host
 
-Only the node named in the header changes a frame. A node never changes a frame addressed to another
-node, so read data of two nodes can never meet in one frame.
+The host sends every header with busy, error and valid clear. Only the node named in the header
+changes a frame. A node never changes a frame addressed to another node, so read data of two nodes
+can never meet in one frame.
 
 Write
    Posted. The node takes the address and data beats and performs the write in its ``clk`` domain.
@@ -324,7 +330,17 @@ Read
 Collect
    Returns held read data. If the value is ready, the data beat carries it and valid is set; the
    value stays held until the next read replaces it. If the read is still in progress or no read was
-   made since reset, valid is clear and the data beat passes unchanged.
+   made since reset, valid is clear and the data beat passes unchanged. A read drops the held value
+   when the node takes its header, so after a read that is not performed every collect returns valid
+   clear until a later read is performed.
+
+Status
+   Reads and clears the node's lost flag. The header leaves with error set if the flag was set, and
+   the address and data beats pass unchanged. A status frame is never refused. Error in a status
+   header reports a loss, not a refusal, so the host does not repeat the status frame.
+
+Command 0 was a frame that no node acted on in release 1.0. A frame that must pass every node
+unchanged now names a node from 9 to 15, which no node matches.
 
 A write or read that meets a crossing still in progress is refused: busy is set and nothing is done.
 A write or read that reaches the node while its ring side sees the ``clk`` side in reset is refused
@@ -345,10 +361,40 @@ always samples the answer. The bound holds while 4T plus a flop delay stays belo
 period, which excludes the 10 ns ``clk`` of ``scan_shift``, and only for a node whose ``clk`` side is
 out of reset.
 
+Lost requests
+~~~~~~~~~~~~~
+
+Every node, the master's node 8 included, keeps a lost flag on its ring side. The flag is set when a
+write or read whose header left the node with busy and error clear is then not performed because the
+node's ``clk`` side enters reset. Such a request is either absorbed by the ``clk`` side in reset, which
+answers it with its error flag, or dropped by the ring side before launch because the ring side has
+seen the reset by then. A performed request never sets the flag, and a refused one leaves it as it is,
+since its header already carries busy or error.
+
+A header that leaves with busy and error clear therefore shows only that the node's ring side took the
+request. The host learns that the request was performed from a status frame that returns error clear
+and whose header reaches the node in h+6 or later, where h is the cycle of the request's header. A
+performed request is always performed after the ``clk`` side has left reset, never during it.
+
+A status frame reads the flag in the error bit of its header and clears it. A loss in the ring cycle
+in which a status header passes the node is not in that header. The flag stays set, and the next
+status frame reports it. The loss is recorded in ring cycle h+2 for a request dropped before launch and
+in h+5 for an absorbed one, so a status header in h+6 or later reports every loss of that request. That is the same bound as a collect after a read.
+
+``rst_n`` does not clear the flag. ``ring_rst_n`` sets it at every node and holds it set until the reset
+ends, so the first status frame after a ring reset returns error set. A scan load leaves the flag at
+any value, so both resets must be applied after scan before functional use, and the flag then reads
+set. A ring reset loses the frames on
+the ring, and it can drop a request whose frame has already left the ring with clean flags.
+
+Around a ``clk`` reset
+~~~~~~~~~~~~~~~~~~~~~~
+
 The ring side of a node sees its ``clk`` reset register through a two-flop synchronizer. In the table,
 f is the ring cycle in which that register falls (``clk`` edge 5 after ``rst_n`` falls) and g the one
 in which it rises. A request is launched towards the ``clk`` side from the ring edge that opens cycle
-h+3 and is taken there three ``clk`` edges later.
+h+3 and is taken there three ``clk`` edges later, or four if the ``clk`` side's request synchronizer
+resolves late. Cycles f+2 to g+1 hold at least 8 ring cycles at the minimum reset length.
 
 .. list-table::
    :header-rows: 1
@@ -356,29 +402,67 @@ h+3 and is taken there three ``clk`` edges later.
    * - Header at the node in ring cycle
      - Header leaves with
      - Request
+     - Lost flag
    * - f-4 or earlier
-     - unchanged
+     - busy and error clear
      - performed
+     - unchanged
    * - f-3
-     - unchanged
+     - busy and error clear
      - performed, or absorbed if the reset register falls on the first or second ``clk`` edge of
-       cycle f
+       cycle f (first to third with a late request synchronizer)
+     - set if absorbed
    * - f-2, f-1
-     - unchanged
-     - absorbed by the ``clk`` side in reset, not performed
+     - busy and error clear
+     - absorbed by the ``clk`` side in reset
+     - set
    * - f, f+1
-     - unchanged
-     - dropped before it is launched, not performed
+     - busy and error clear
+     - dropped before it is launched
+     - set
    * - f+2 to g+1
      - error set
-     - none
-   * - g+2 or later
+     - refused
      - unchanged
+   * - g+2 or later
+     - busy and error clear
      - performed
+     - unchanged
 
-Requests in cycles f-3 to f+1 therefore return with clean flags although most of them are not
-performed. A read among them leaves nothing to collect, and the value held before it is gone. A first
-flop that resolves late moves either end of the error window one ring cycle later.
+A first flop of the ring side's reset synchronizer that resolves late moves one end of the error
+window one ring cycle later. At the falling end, a header in f is then launched and absorbed, and one
+in f+2 leaves with clean flags and is dropped before launch. Both set the flag. At the rising end, a
+header in g+2 is refused with error and leaves the flag unchanged. The flag is therefore set exactly
+when a request with clean flags was not performed, whichever flop resolves late.
+
+Around a ring reset
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome of a write or read whose header reaches the node in ring cycle h, by the
+cycle in which the node's ring reset register falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring reset register
+     - Header
+     - Request
+   * - low in cycle h
+     - lost at the node
+     - not performed
+   * - falls in h+1 or h+2
+     - leaves with busy and error clear
+     - dropped before it is launched
+   * - falls in h+3 or later
+     - leaves with busy and error clear
+     - performed, if the ``clk`` side is out of reset (``req`` is high for a whole ring cycle, which the
+       ``clk`` side always samples)
+
+The flag is set in every case. A frame addressed to a node further on, or on its way back to the
+master, is lost if it is still on the ring when the reset reaches the register that holds it.
+
+In release 1.0 the node kept no flag and a status frame passed unchanged, as a frame with command
+none. Requests in cycles f-3 to f+1 and those dropped by a ring reset were lost without a trace.
 
 Where requests meet
 -------------------
