@@ -4,7 +4,11 @@ include tools/checks.mk
 # Later stages (clock tree, route, final) are checked by setting CHECK_STAGE or a netlist path on the
 # command line.
 BUILD ?= build
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
+PART_DESIGN ?= designs/fcb_part.json
+TOP_DESIGN ?= designs/fcb_top.json
+PART_RESULTS ?= $(BUILD)/flow/fcb_part
+TOP_RESULTS ?= $(BUILD)/flow/fcb_top
 CHECK_STAGE ?= 3_place
 PART_NETLIST ?= $(BUILD)/flow/fcb_part/$(CHECK_STAGE).v
 TOP_NETLIST ?= $(BUILD)/flow/fcb_top/$(CHECK_STAGE).v
@@ -83,13 +87,13 @@ xprop = mkdir -p $(dir $(4)) && rm -f $(4).log && \
 	$(call check_sim,$(4).f,xprop_tb,$(4).log)
 
 check-xprop-rtl-part: $(CELL_MODELS)
-	$(call xprop,$(call rtl_scan_width),,$(call rtl_files,designs/fcb_part.json),$(CHECKS)/fcb_part/xprop_rtl) \
+	$(call xprop,$(call rtl_scan_width),,$(call rtl_files,$(PART_DESIGN)),$(CHECKS)/fcb_part/xprop_rtl) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_part/xprop_rtl.log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_part/xprop_rtl.log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_part/xprop_rtl.log
 
 check-xprop-rtl-top: $(CELL_MODELS)
-	$(call xprop,$(call rtl_scan_width),-DTOP_LEVEL,$(call rtl_files,designs/fcb_top.json),$(CHECKS)/fcb_top/xprop_rtl) \
+	$(call xprop,$(call rtl_scan_width),-DTOP_LEVEL,$(call rtl_files,$(TOP_DESIGN)),$(CHECKS)/fcb_top/xprop_rtl) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_top/xprop_rtl.log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_top/xprop_rtl.log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_top/xprop_rtl.log
@@ -136,7 +140,7 @@ check-mbist: $(CELL_MODELS)
 check-arrival: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/fcb_top
 	rm -f $(CHECKS)/fcb_top/arrival.log
-	printf '%s\n' $(MODEL_PATHS) $(call rtl_files,designs/fcb_top.json) tests/netlist/arrival_tb.sv \
+	printf '%s\n' $(MODEL_PATHS) $(call rtl_files,$(TOP_DESIGN)) tests/netlist/arrival_tb.sv \
 		> $(CHECKS)/fcb_top/arrival.f
 	$(call check_sim,$(CHECKS)/fcb_top/arrival.f,arrival_tb,$(CHECKS)/fcb_top/arrival.log) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_top/arrival.log; exit 1; }
@@ -146,8 +150,9 @@ check-floorplan:
 	mkdir -p $(CHECKS)/fcb_part $(CHECKS)/fcb_top
 	rm -f $(CHECKS)/fcb_part/floorplan.log $(CHECKS)/fcb_part/floorplan_placed.log $(CHECKS)/fcb_top/floorplan.log
 	-STAGE=3_place $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan_placed.log)
-	-STAGE=$(CHECK_STAGE) $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan.log)
-	-STAGE=$(CHECK_STAGE) $(call layout,fcb_top,flow/checks/floorplan.tcl,$(CHECKS)/fcb_top/floorplan.log)
+	-STAGE=$(CHECK_STAGE) RESULTS=$(PART_RESULTS) $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan.log)
+	-STAGE=$(CHECK_STAGE) RESULTS=$(TOP_RESULTS) PART_VIEWS=$(PART_RESULTS)/views \
+		$(call layout,fcb_top,flow/checks/floorplan.tcl,$(CHECKS)/fcb_top/floorplan.log)
 
 check-targets: check-scan check-arrival check-floorplan
 	python3 scripts/checks/targets.py --cells-script flow/checks/cells.py \
@@ -210,7 +215,8 @@ check-flat:
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
-			CORNER=$$corner MODE=$$mode REPORT=$(FLAT)/$${mode}_$$corner.rpt \
+			CORNER=$$corner MODE=$$mode REPORT=$(FLAT)/$${mode}_$$corner.rpt PART_RESULTS=$(PART_RESULTS) \
+				TOP_RESULTS=$(TOP_RESULTS) \
 				$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log) || status=1; \
 			head -n 1 $(FLAT)/$${mode}_$$corner.rpt || status=1; \
 		done; \
