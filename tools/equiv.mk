@@ -71,3 +71,31 @@ equiv-layout-fcb_part: | $(BUILD)
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV)/layout/job.yaml
 	$(call equiv_run,$(EQUIV)/layout)
+
+# the top's last netlist against its synthesized one, register by register, with the partition as a box
+# at its pins (its Liberty view)
+EQUIV_TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
+EQUIV_TOP_NETLIST ?= $(BUILD)/flow/fcb_top/6_final.v
+EQUIV_TOP_VIEWS ?= $(BUILD)/flow/fcb_part/views
+EQUIV_TOP ?= $(BUILD)/equiv/fcb_top
+equiv_top_libs = liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS) $(realpath $(EQUIV_TOP_VIEWS))/fcb_part_ss.lib,'$(lib)'))]
+
+.PHONY: equiv-layout-fcb_top
+equiv-layout-fcb_top: | $(BUILD)
+	rm -rf $(EQUIV_TOP)/layout
+	mkdir -p $(EQUIV_TOP)/layout/in
+	python3 scripts/remove_port.py $(EQUIV_TOP_SYNTH) fcb_top scan_out $(EQUIV_TOP)/layout/in/synth.v
+	python3 scripts/remove_port.py $(EQUIV_TOP_NETLIST) fcb_top scan_out $(EQUIV_TOP)/layout/in/net.v
+	{ echo "input_paths: ['in/synth.v', 'in/net.v']"; \
+	  echo "verilog_design1_top: 'fcb_top'"; \
+	  echo "verilog_design2_top: 'fcb_top'"; \
+	  echo "$(equiv_top_libs)"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_TOP)/layout/job.yaml
+	$(call equiv_run,$(EQUIV_TOP)/layout)
