@@ -109,3 +109,18 @@ eco_check_vars = CHECKS=$(ECO_CHECKS) CHECK_STAGE=6_final PART_DESIGN=designs/fc
 	FLAT=$(ECO_CHECKS)/flat
 eco-checks: eco-gds
 	$(MAKE) checks check-flat $(eco_check_vars)
+
+# equivalence of each level's 1.1 netlist with its patched synthesized netlist, register by register
+ECO_EQUIV := $(BUILD)/equiv_eco
+.PHONY: eco-equiv eco-equiv-fault
+eco-equiv: eco-gds
+	$(MAKE) equiv-layout-fcb_part EQUIV_SYNTH=$(ECO_PART)/synth.v EQUIV_NETLIST=$(ECO_PART)/6_final.v \
+		EQUIV=$(ECO_EQUIV)/fcb_part
+	$(MAKE) equiv-layout-fcb_top EQUIV_TOP_SYNTH=$(ECO_TOP)/synth.v EQUIV_TOP_NETLIST=$(ECO_TOP)/6_final.v \
+		EQUIV_TOP_VIEWS=$(ECO_PART)/views EQUIV_TOP=$(ECO_EQUIV)/fcb_top
+
+# the 1.1 partition netlist against the 1.0 synthesized one must be found different (exit 1), not undecided
+eco-equiv-fault: eco-fcb_part
+	! $(MAKE) equiv-layout-fcb_part EQUIV_SYNTH=$(PART)/synth.v EQUIV_NETLIST=$(ECO_PART)/6_final.v \
+		EQUIV=$(ECO_EQUIV)/fault
+	grep -qx 'exit 1' $(ECO_EQUIV)/fault/layout/verdict.txt
