@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was read by reviewers who had only the requirements and the plan, and who worked concrete
-cases through it. A second reading added cases D11 to D16. Each row gives the failing case, its
+cases through it. A second reading added cases D11 to D16. Release 1.1 adds the lost flag of the ring
+nodes: D17 is the case that asked for it, and D18 to D24 come from the same kind of reading of the 1.1
+specification, worked cycle by cycle against the node's handshake. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers it.
 
 .. list-table::
@@ -140,3 +142,61 @@ severity, the fix now in the specification and the test or run that covers it.
        as external clock latency in the port constraints, and the neighbouring blocks' clocks must match
        it (*Clocking and boundary timing*).
      - The top's sign-off timing with propagated clocks at every corner
+   * - D17
+     - A write to ``u_part3`` whose header reaches its node in ring cycle f-1 of a ``clk`` reset leaves with
+       busy and error clear and is absorbed by the ``clk`` side in reset. A read there leaves nothing to
+       collect. Neither the host nor the master can tell (release 1.0).
+     - serious
+     - Every node keeps a lost flag, set when a request with clean flags is not performed because its
+       ``clk`` side entered reset, and by every ring reset. A status frame (command 0) reads it in the
+       header's error bit and clears it.
+     - Partition and top bench runs ``lost``: a write and a read in each header cycle from f-5 to g+2, at
+       several phases between the clocks, at node 8 and at partition nodes
+   * - D18
+     - A write whose header reaches the node in f+1 leaves with clean flags 8 to 18 ns after the ``clk``
+       reset register fell, so a clean header does not mean that the logic behind it was out of reset.
+     - moderate
+     - A clean header shows only that the ring side took the request. The request is confirmed by a
+       status frame 6 ring cycles or more after its header. It is dropped before launch, never performed
+       during the reset, and it sets the flag.
+     - Runs ``lost``: headers in f and f+1 (f+2 with a late flop) are not performed and set the flag
+   * - D19
+     - A 1.0 host sends command 0 frames to node 3 as fillers. After 1.1 such a frame clears node 3's
+       flag, and a later status read returns clear although a write was lost.
+     - moderate
+     - Command 0 is the status frame. A frame that must pass every node unchanged names a node from 9
+       to 15 (integration notes).
+     - Specification only
+   * - D20
+     - The first 1.1 text said that the error window holds at least 8 ring cycles at the minimum reset
+       length. A reset of exactly 80 ns whose first edge comes 0.9 ns after the pin gives 7 (6 with a late
+       flop).
+     - low
+     - The sentence is removed. No outcome depends on the window's length.
+     - Specification only
+   * - D21
+     - A read is performed and its value held. A second read to the node is absorbed by a ``clk`` reset.
+       The specification said that the value stays held until a read replaces it, so a collect should
+       return the first value, but the node dropped it when it took the second header.
+     - low
+     - A read drops the held value when the node takes its header. After a read that is not performed,
+       every collect returns valid clear until a later read is performed.
+     - Runs ``lost``: a collect after each read of the sweep
+   * - D22
+     - A status header returns error set and the host, which repeats every header with error, repeats
+       it. The repeat returns clear and the loss is forgotten.
+     - low
+     - Error in a status header reports a loss, not a refusal, and the host does not repeat it.
+     - Specification only
+   * - D23
+     - A scan load leaves the lost flag at 0. Without a ring reset after scan, the first status read
+       returns clear, against the rule that it returns set.
+     - low
+     - Both resets are applied after scan before functional use, and the flag then reads set.
+     - Four-state check of both netlists (no control output unknown after reset)
+   * - D24
+     - The reset table of the interface specification, the node's command table in *Partition control*
+       and the integration notes still described 1.0 (command none, requests lost without a flag).
+     - low
+     - The three documents give 1.1 and say in one place what 1.0 did.
+     - Specification only

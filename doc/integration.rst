@@ -442,7 +442,9 @@ Power
 
 Power is given at TT (0.70 V, 25 C) with the activity of the ``workload`` test of each level's bench.
 That activity comes from a simulation without cell delays, so glitch power is left out. The top counts
-each partition at the 40.4 mW recorded in run 009.
+each partition at the 40.4 mW recorded in run 009. Each SRAM counts with its Liberty view's own power
+and the requirements' 1.5 mW on top, about 4.35 mW in all, so the power and drop figures are
+conservative against the requirements' 1.5 mW a macro.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +455,8 @@ each partition at the 40.4 mW recorded in run 009.
      - Run
    * - ``fcb_part``
      - 40.4 mW
-     - 30.4 mW in the seven SRAMs
+     - 30.4 mW in the seven SRAMs: 4.35 mW a macro, the 1.5 mW that the requirements assume for an
+       active SRAM added to the 2.85 mW of internal power and leakage of its Liberty view
      - 009
    * - ``fcb_top``
      - 327.5 mW
@@ -505,8 +508,9 @@ estimates. Cycle counts, reset edges and register maps come from the RTL and do 
      - the typical Liberty view, used at SS and FF with a 10% derate
    * - the SRAMs' 30.4 mW of each partition's 40.4 mW (run 009), so 243 mW of the top's 327.5 mW
        (run 015)
-     - the Liberty view and the requirements' assumption of 1.5 mW for each active SRAM, with all seven
-       of a partition counted active
+     - sign-off adds the requirements' 1.5 mW for each active SRAM to the 2.85 mW that the Liberty view
+       gives, so each of the seven carries about 4.35 mW. The drop figures are therefore conservative
+       against the requirements' 1.5 mW a macro.
    * - the partition outline and so the strip
      - the LEF sizes of the macros, 6,623 um2 of a partition's core
    * - detection of a failing macro by MBIST
