@@ -124,3 +124,37 @@ eco-equiv-fault: eco-fcb_part
 	! $(MAKE) equiv-layout-fcb_part EQUIV_SYNTH=$(PART)/synth.v EQUIV_NETLIST=$(ECO_PART)/6_final.v \
 		EQUIV=$(ECO_EQUIV)/fault
 	grep -qx 'exit 1' $(ECO_EQUIV)/fault/layout/verdict.txt
+
+# hand-off views of release 1.1, as for 1.0, from each level's ECO folder
+ECO_HANDOFF_VARS = HANDOFF_PART=$(ECO_PART) HANDOFF_TOP=$(ECO_TOP) \
+	HANDOFF_SIGNOFF_PART=$(BUILD)/signoff/fcb_part_eco HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/fcb_top_eco
+.PHONY: eco-handoff-views eco-handoff
+eco-handoff-views: eco-timing $(ECO_TOP)/views/fcb_top.lef
+	mkdir -p $(HANDOFF)
+	find $(HANDOFF) -maxdepth 1 -type f -delete
+	for level in fcb_part fcb_top; do \
+		folder=$(ECO)/$$level; \
+		cp $$folder/6_final.gds $(HANDOFF)/$$level.gds; \
+		cp $$folder/6_final.v $(HANDOFF)/$$level.v; \
+		for corner in ss tt ff; do \
+			cp $$folder/6_final.spef $(HANDOFF)/$${level}_$$corner.spef; \
+		done; \
+		for mode in func mbist scan_shift; do \
+			cp $$folder/6_final_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; \
+		done; \
+		cp $$folder/views/$$level.lef $$folder/views/$${level}_ss.lib $$folder/views/$${level}_tt.lib \
+			$$folder/views/$${level}_ff.lib $(HANDOFF)/; \
+	done
+
+eco-handoff: eco-handoff-views
+	$(MAKE) handoff-reports $(ECO_HANDOFF_VARS)
+
+# pictures of the routed 1.1 layouts
+.PHONY: eco-picture
+eco-picture: eco-gds
+	for level in fcb_part fcb_top; do \
+		QT_QPA_PLATFORM=offscreen BLOCK=$$level RESULTS=$(ECO)/$$level STAGE=6_final IMAGE=$(ECO)/$$level/6_final.png \
+			openroad -no_splash -exit flow/picture.tcl > $(ECO)/$$level/picture.log 2>&1 || exit 1; \
+	done
+	convert $(ECO_PART)/6_final.png -resize 640x640 -colors 32 doc/images/fcb_part_routed.png
+	convert $(ECO_TOP)/6_final.png -resize 1400x1400 -colors 32 doc/images/fcb_top_routed.png

@@ -5,6 +5,10 @@ HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_MODES := func scan_shift mbist
 HANDOFF_RUN ?=
+HANDOFF_PART ?= $(PART)
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_SIGNOFF_PART ?= $(BUILD)/signoff/fcb_part
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/fcb_top
 handoff_run = $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN))
 part_sdc = $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(1)/fcb_part_$(mode).sdc)
 
@@ -33,7 +37,7 @@ handoff-flat:
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			rm -f $(HANDOFF_REPORTS)/flat_$${mode}_$$corner.rpt; \
-			CORNER=$$corner MODE=$$mode PART_RESULTS=$(PART) TOP_RESULTS=$(TOP) \
+			CORNER=$$corner MODE=$$mode PART_RESULTS=$(HANDOFF_PART) TOP_RESULTS=$(HANDOFF_TOP) \
 				REPORT=$(HANDOFF_REPORTS)/flat_$${mode}_$$corner.rpt \
 				$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(HANDOFF_LOGS)/flat_$${mode}_$$corner.log) \
 				|| status=1; \
@@ -46,8 +50,8 @@ handoff-flat:
 # static drop of each rail at each level, from the sign-off runs of the final layouts
 handoff-ir:
 	mkdir -p $(HANDOFF_REPORTS)
-	python3 scripts/handoff/ir_report.py --report fcb_part $(BUILD)/signoff/fcb_part/report.json \
-		--report fcb_top $(BUILD)/signoff/fcb_top/report.json --out $(HANDOFF_REPORTS)/ir.txt
+	python3 scripts/handoff/ir_report.py --report fcb_part $(HANDOFF_SIGNOFF_PART)/report.json \
+		--report fcb_top $(HANDOFF_SIGNOFF_TOP)/report.json --out $(HANDOFF_REPORTS)/ir.txt
 
 # bad inputs
 # Each target passes only when its script fails on the bad input, for the reason given.
@@ -93,7 +97,7 @@ handoff-flat-fault:
 handoff-ir-fault:
 	mkdir -p $(HANDOFF_FAULTS)/ir
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["checks"]["ir"]; json.dump(r, open(sys.argv[2], "w"))' \
-		$(BUILD)/signoff/fcb_top/report.json $(HANDOFF_FAULTS)/ir/report.json
+		$(HANDOFF_SIGNOFF_TOP)/report.json $(HANDOFF_FAULTS)/ir/report.json
 	! python3 scripts/handoff/ir_report.py --report fcb_top $(HANDOFF_FAULTS)/ir/report.json \
 		--out $(HANDOFF_FAULTS)/ir/ir.txt 2> $(HANDOFF_FAULTS)/ir/error.txt
 	cat $(HANDOFF_FAULTS)/ir/error.txt
