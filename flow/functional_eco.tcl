@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 set released_wires {}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
-    dict set released_wires [$net getName] 1
+    dict set released_wires [$net getName] [llength [$net getITerms]]
   }
 }
 
@@ -219,53 +219,175 @@ foreach name $removed_insts {
 }
 
 # placement
-# New cells start at the mean of the released pins they connect to, then are legalized with every released
-# cell locked, so that no released cell moves.
-proc pin_location {iterm} {
-  set inst [$iterm getInst]
-  if {[lsearch -exact $::new_insts $inst] >= 0 && ![$inst isPlaced]} {
-    return {}
-  }
-  return [$inst getLocation]
+# A new cell goes to the mean of its neighbours: the new cells on its nets, and on each released net the
+# released pin nearest to it. Rounds of this let a cone settle between the pins it reads and the pin it
+# drives. Then each leaf signal is tapped from the copy of its net, behind the released buffers, that lies
+# nearest to the new cell, so that no new pin hangs on a long wire from a distant register. The cells are
+# legalized last, with every released cell locked, so that no released cell moves.
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
 }
 
-foreach pass {1 2 3} {
-  foreach inst $new_insts {
-    if {[$inst isPlaced]} {
-      continue
+proc is_new {inst} {
+  dict exists $::new_names [$inst getName]
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      lappend nets $net
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  }
+  return $nets
+}
+
+proc neighbour_points {inst} {
+  set points {}
+  set placed [$inst isPlaced]
+  lassign [$inst getLocation] x y
+  foreach net [signal_nets $inst] {
+    set nearest {}
+    set nearest_distance {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced]} {
         continue
       }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} {
-          continue
-        }
-        set location [pin_location $other]
-        if {[llength $location]} {
-          lappend xs [lindex $location 0]
-          lappend ys [lindex $location 1]
-        }
+      lassign [$cell getLocation] ox oy
+      if {[is_new $cell] || !$placed} {
+        lappend points [list $ox $oy]
+        continue
+      }
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [list $ox $oy]
+        set nearest_distance $distance
       }
     }
-    if {[llength $xs] == 0} {
+    if {$nearest ne ""} {
+      lappend points $nearest
+    }
+  }
+  return $points
+}
+
+proc place_round {} {
+  set moves {}
+  foreach inst $::new_insts {
+    set points [neighbour_points $inst]
+    if {[llength $points] == 0} {
       continue
     }
-    set x [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
-    set y [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-    lassign [eco_keep_away $x $y] x y
-    $inst setLocation $x $y
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend moves $inst [eco_keep_away [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  foreach {inst location} $moves {
+    $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+  }
+}
+
+# copies of a net behind non-inverting buffers
+proc buffered_copies {net} {
+  set copies [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_new $inst] || [[$iterm getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend copies {*}[buffered_copies $output]
+    }
+  }
+  return $copies
+}
+
+proc nearest_released_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[is_new $cell]} {
+      continue
+    }
+    lassign [$cell getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc retap {} {
+  foreach inst $::new_insts {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $::released_wires [$net getName]]} {
+        continue
+      }
+      set best $net
+      set best_distance [nearest_released_pin $net $x $y]
+      foreach copy [lrange [buffered_copies $net] 1 end] {
+        set distance [nearest_released_pin $copy $x $y]
+        if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        detach $iterm
+        attach $iterm $best
+        touch $best
+        if {[llength [$net getITerms]] == [dict get $::released_wires [$net getName]]} {
+          dict unset ::touched_nets [$net getName]
+        }
+        puts "eco: [$inst getName]/[[$iterm getMTerm] getName] taps [$best getName] for [$net getName]"
+      }
+    }
+  }
+}
+
+foreach round {1 2 3 4} {
+  foreach inst $new_insts {
+    if {![$inst isPlaced]} {
+      set points [neighbour_points $inst]
+      if {[llength $points]} {
+        set x 0
+        set y 0
+        foreach point $points {
+          set x [expr {$x + [lindex $point 0]}]
+          set y [expr {$y + [lindex $point 1]}]
+        }
+        $inst setLocation {*}[eco_keep_away [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        $inst setPlacementStatus PLACED
+      }
+    }
   }
 }
 foreach inst $new_insts {
   if {![$inst isPlaced]} {
     error "eco: no place found for [$inst getName]"
   }
+}
+foreach round {1 2 3 4 5 6 7 8} {
+  place_round
+}
+retap
+foreach round {1 2 3 4} {
+  place_round
 }
 
 foreach inst [$block getInsts] {
@@ -304,7 +426,7 @@ proc scan_successor {net} {
     if {$pin eq "SI"} {
       return $iterm
     }
-    if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+    if {$pin eq "A" && ([string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]])} {
       set found [scan_successor [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return [$inst findITerm A]

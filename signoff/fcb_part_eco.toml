@@ -93,7 +93,7 @@ reason = "the ECO removes the one gate whose output only the old error bit read,
 
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 20
 
 [[goal]]
 figure = "cells_removed"
@@ -105,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 50

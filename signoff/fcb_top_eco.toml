@@ -123,7 +123,7 @@ reason = "the ECO removes the gates and the hold buffer that only the old error 
 
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 20
 
 [[goal]]
 figure = "cells_removed"
@@ -135,4 +135,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 50
