@@ -399,8 +399,9 @@ all eight partitions and to the top's own chains, so every level shifts in the s
    * - 9 to 15
      - 0
 
-Each level has 58 chains. The figures below are from the scan check of ``make checks`` on the layouts of
-run 011, whose partitions are the layout of run 009.
+Each level has 58 chains. The figures below are from the scan check of the project's own checks on the
+release 1.1 layouts (``make eco-checks``, run 021). Release 1.1 adds one ``ring_clk`` flop, the ring
+node's lost flag, to chain 57 of each level.
 
 .. list-table::
    :header-rows: 1
@@ -415,14 +416,14 @@ run 011, whose partitions are the layout of run 009.
      - 0 to 56
      - 222 or 223
      - 57
-     - 69
-     - 12,769
+     - 70
+     - 12,770
    * - ``fcb_top``, own logic
      - 0 to 56
      - 50 or 51
      - 57
-     - 88
-     - 2,982
+     - 89
+     - 2,983
 
 Shift runs at 10 ns on both ``clk`` and ``ring_clk`` (100 MHz), the ``scan_shift`` mode of the
 constraints. Chain 57 of every level holds the ``ring_clk`` flops, so ``ring_clk`` must shift with
