@@ -37,3 +37,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017,both,release,all,2.3,,1.7,,0,,,make release on dbd7e5a beside the lock: SIGNOFF PASS fcb_part (29 passed) and fcb_top (30 passed); figures equal run 015; mutants part 26/30 and 19/20; top 27/30 and 16/20
 018,both,hand-off,all,,,,,,,,make handoff after run 017 in its clone: views of both levels and reports in 2 min 47 s; tables changed only in the run number; handoff-faults pass
 019,fcb_top,bench,all,,,,,,,,"port data held between strobes checked in every run (3f26d02); bench, coverage, gatesim and mutants pass on 0067582 (27/30 and 16/20)"
+020,both,eco,func,,,,,0,,,"1.1 ECO on the 1.0 release databases: first version (whole cones, 31 and 28 cells) failed top slew (0.72 ns at SS); second reads 1.0 gates and taps leaves nearby: 13 and 15 cells, 0 route violations; proofs equivalent"
+021,both,signoff,all,5.6,0,3.0,,0,,,"make signoff of 1.1 on a clean clone of 6c9c22b, 91 min: SIGNOFF PASS fcb_part_eco (29) and fcb_top_eco (30); partition +35.4/+16.2 ps; own checks and proofs pass; flat +11.4/+11.4 ps"
