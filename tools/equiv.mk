@@ -53,15 +53,15 @@ equiv-rtl-fcb_part: | $(BUILD)
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV)/rtl/job.yaml
 	$(call equiv_run,$(EQUIV)/rtl)
 
-equiv-layout-fcb_part: | $(BUILD)
-	rm -rf $(EQUIV)/layout
-	mkdir -p $(EQUIV)/layout/in
-	python3 scripts/remove_port.py $(EQUIV_SYNTH) fcb_part scan_out $(EQUIV)/layout/in/synth.v
-	python3 scripts/remove_port.py $(EQUIV_NETLIST) fcb_part scan_out $(EQUIV)/layout/in/net.v
+# $(call equiv_layout,TOP,SYNTH,NETLIST,LIBERTY_LINE,FOLDER): a netlist against its synthesized one, register
+# by register
+equiv_layout = rm -rf $(5) && mkdir -p $(5)/in && \
+	python3 scripts/remove_port.py $(2) $(1) scan_out $(5)/in/synth.v && \
+	python3 scripts/remove_port.py $(3) $(1) scan_out $(5)/in/net.v && \
 	{ echo "input_paths: ['in/synth.v', 'in/net.v']"; \
-	  echo "verilog_design1_top: 'fcb_part'"; \
-	  echo "verilog_design2_top: 'fcb_part'"; \
-	  echo "$(equiv_libs)"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "$(4)"; \
 	  echo "registers: paired"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
@@ -69,8 +69,11 @@ equiv-layout-fcb_part: | $(BUILD)
 	  echo "budget_wall_s: $(EQUIV_WALL)"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $(EQUIV)/layout/job.yaml
-	$(call equiv_run,$(EQUIV)/layout)
+	  echo "log_file: 'equiv.log'"; } > $(5)/job.yaml && \
+	$(call equiv_run,$(5))
+
+equiv-layout-fcb_part: | $(BUILD)
+	$(call equiv_layout,fcb_part,$(EQUIV_SYNTH),$(EQUIV_NETLIST),$(equiv_libs),$(EQUIV)/layout)
 
 # the top's last netlist against its synthesized one, register by register, with the partition as a box
 # at its pins (its Liberty view)
@@ -82,20 +85,4 @@ equiv_top_libs = liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LI
 
 .PHONY: equiv-layout-fcb_top
 equiv-layout-fcb_top: | $(BUILD)
-	rm -rf $(EQUIV_TOP)/layout
-	mkdir -p $(EQUIV_TOP)/layout/in
-	python3 scripts/remove_port.py $(EQUIV_TOP_SYNTH) fcb_top scan_out $(EQUIV_TOP)/layout/in/synth.v
-	python3 scripts/remove_port.py $(EQUIV_TOP_NETLIST) fcb_top scan_out $(EQUIV_TOP)/layout/in/net.v
-	{ echo "input_paths: ['in/synth.v', 'in/net.v']"; \
-	  echo "verilog_design1_top: 'fcb_top'"; \
-	  echo "verilog_design2_top: 'fcb_top'"; \
-	  echo "$(equiv_top_libs)"; \
-	  echo "registers: paired"; \
-	  echo "clock: ['clk', 'ring_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "budget_wall_s: $(EQUIV_WALL)"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $(EQUIV_TOP)/layout/job.yaml
-	$(call equiv_run,$(EQUIV_TOP)/layout)
+	$(call equiv_layout,fcb_top,$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_NETLIST),$(equiv_top_libs),$(EQUIV_TOP)/layout)
