@@ -194,7 +194,8 @@ Register ring and MBIST
 The ring carries 16 bits and a frame flag at 100 MHz from the ring master through ``u_part0`` to
 ``u_part7`` and back. Writes are posted, reads are split and returned by a later collect frame to the
 same node. Each node crosses into ``clk`` with a request and acknowledge handshake through two-flop
-synchronizers. The MBIST controller at the top is started through the ring and sends ``bist_start``
+synchronizers, and keeps a lost flag that records requests cut by a ``clk`` or ring reset, which a status
+frame reads and clears (release 1.1). The MBIST controller at the top is started through the ring and sends ``bist_start``
 down the epoch pipeline. Each partition's engine tests its seven macros in parallel with March C- over
 two data backgrounds (10 operations a word per background, 5,120 cycles for a 256-word macro), returns
 ``bist_done`` and ``bist_fail``, and then clears every macro. The failing macro and first failing

@@ -313,7 +313,7 @@ The master's registers sit in ``master_regs`` on ``clk``, which answers a reques
 cycles and, while its reset holds, answers with the error flag and performs nothing. The partition
 node's derivation of the frame spacing therefore holds for the master too. Writes and reads to node 8
 spaced at least 8 ring cycles (80 ns) header to header are never refused. A collect may follow any
-frame at once.
+frame at once. Node 8 keeps its own lost flag, like every partition node (release 1.1).
 
 MBIST controller
 ----------------
