@@ -39,3 +39,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 019,fcb_top,bench,all,,,,,,,,"port data held between strobes checked in every run (3f26d02); bench, coverage, gatesim and mutants pass on 0067582 (27/30 and 16/20)"
 020,both,eco,func,,,,,0,,,"1.1 ECO on the 1.0 release databases: first version (whole cones, 31 and 28 cells) failed top slew (0.72 ns at SS); second reads 1.0 gates and taps leaves nearby: 13 and 15 cells, 0 route violations; proofs equivalent"
 021,both,signoff,all,5.6,0,3.0,,0,,,"make signoff of 1.1 on a clean clone of 6c9c22b, 91 min: SIGNOFF PASS fcb_part_eco (29) and fcb_top_eco (30); partition +35.4/+16.2 ps; own checks and proofs pass; flat +11.4/+11.4 ps"
+022,both,release,all,5.6,,3.0,,0,,,"make release of 1.1 on 23fa772 in the clone of run 021, 69 min: SIGNOFF PASS fcb_part_eco (30) and fcb_top_eco (31), record passing; figures equal run 021"
+023,both,hand-off,all,,,,,,,,"make handoff of 1.1 after run 022: views and reports in 161 s; scan table chain 57 at 70 and 89 flops; handoff-faults pass"
