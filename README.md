@@ -63,8 +63,8 @@ an M8 and M9 mesh sized for it, run 013), the project's own checks on the routed
 every chain, four-state, MBIST, targets, bump points, flat timing), hand-off views and tables, the release
 run of both levels (run 017), coverage in CI, release 1.1 (the lost flag, its specification, review rows,
 bench runs and bad copies, the ECO on both levels, run 021), and CI under its 20-minute aim: `make ci`
-took 14 min 11 s from a clean clone of commit `62e7051` with an empty HOME (12 passed, 0 failed, with the
-1.1 benches, beside the top's sign-off of run 021), and 10 min 29 s before 1.1 from a clean clone of commit `82d0d4c` with an
+took 11 min 23 s from a clean clone of commit `9d3c64e` with an empty HOME (12 passed, 0 failed, with the
+1.1 benches), 14 min 11 s on commit `62e7051` beside the top's sign-off of run 021, and 10 min 29 s before 1.1 from a clean clone of commit `82d0d4c` with an
 empty HOME (9 passed, 0 failed).
 
 Open:
