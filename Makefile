@@ -1,4 +1,4 @@
-# roatan-fcb: model, benches, synthesis, layout, the release 1.1 ECO, checks and sign-off
+# roatan-fcb: model, benches, synthesis, layout, checks and sign-off
 
 SHELL := /bin/bash
 BUILD ?= build
@@ -16,34 +16,30 @@ include flow/flow.mk
 include checks/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
-include eco/eco.mk
 
-# sign-off command: lock, design rules and every bench run at both levels, for 1.0 and for 1.1
-bench: eco-src | $(BUILD)
+# sign-off command: lock, design rules and every bench run at both levels
+bench: | $(BUILD)
 	signoff run signoff/fcb_part.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_part
 	signoff run signoff/fcb_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_top
-	signoff run signoff/fcb_part_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_part_eco
-	signoff run signoff/fcb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_top_eco
 
-# release 1.1: every level from synthesis to its 1.0 GDS, the ECO on both levels, the sign-off command on
-# each level's 1.1 configuration (partition first), then the project's own checks, the flat timing and the
-# equivalence proofs on the 1.1 netlists
-signoff: eco-src eco-gds | $(BUILD)
+# every level from synthesis to GDS, the sign-off command on each level, partition first, then the
+# project's own checks on the final netlists and the flat timing of both levels
+signoff: gds | $(BUILD)
 	status=0; \
-	signoff run signoff/fcb_part_eco.toml --record --out $(BUILD)/signoff/fcb_part_eco || status=1; \
-	signoff run signoff/fcb_top_eco.toml --record --out $(BUILD)/signoff/fcb_top_eco || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-equiv || status=1; \
+	signoff run signoff/fcb_part.toml --record --out $(BUILD)/signoff/fcb_part || status=1; \
+	signoff run signoff/fcb_top.toml --record --out $(BUILD)/signoff/fcb_top || status=1; \
+	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) check-flat || status=1; \
 	exit $$status
 
-# the release bars on both levels of release 1.1; the partition first, since the top reads the partition's
-# power from its run
-release: eco-src eco-gds | $(BUILD)
-	signoff run signoff/fcb_part_eco.toml --release --out $(BUILD)/signoff/fcb_part_eco
-	signoff run signoff/fcb_top_eco.toml --release --out $(BUILD)/signoff/fcb_top_eco
+# the release bars on both levels; the partition first, since the top reads the partition's power from its run
+release: gds | $(BUILD)
+	signoff run signoff/fcb_part.toml --release --out $(BUILD)/signoff/fcb_part
+	signoff run signoff/fcb_top.toml --release --out $(BUILD)/signoff/fcb_top
 
-# hand-off views of release 1.1, then the tables and reports made from them
-handoff: eco-handoff
+# hand-off views of both levels, then the tables and reports made from them
+handoff: handoff-views
+	$(MAKE) handoff-reports
 
 # the test command of the README, run by CI
 ci: | $(BUILD)

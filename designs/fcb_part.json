@@ -73,7 +73,8 @@
       "+test=mbist +verilator+rand+reset+2",
       "+test=mbist_fault +sram_stuck=37,5,0,u_state_l2,u_coef +verilator+rand+reset+2",
       "+test=epochs +seed=8",
-      "+test=updates"
+      "+test=updates",
+      "+test=lost +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

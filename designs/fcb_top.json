@@ -85,7 +85,8 @@
       "+test=navedge",
       "+test=updates",
       "+test=upd_epoch +seed=2",
-      "+test=epochs +seed=4"
+      "+test=epochs +seed=4",
+      "+test=lost +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

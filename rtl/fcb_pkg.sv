@@ -52,7 +52,7 @@ package fcb_pkg;
   parameter int RING_VALID_BIT = 7;
   parameter logic [3:0] RING_NODE_MASTER = 4'd8;
 
-  parameter logic [1:0] RING_CMD_NONE = 2'd0;
+  parameter logic [1:0] RING_CMD_STATUS = 2'd0;
   parameter logic [1:0] RING_CMD_WRITE = 2'd1;
   parameter logic [1:0] RING_CMD_READ = 2'd2;
   parameter logic [1:0] RING_CMD_COLLECT = 2'd3;

@@ -44,6 +44,7 @@ module ring_node
   logic        collect_q;
   logic        held_valid_q;
   logic [15:0] held_data_q;
+  logic        lost_q;
 
   logic        match;
   logic [1:0]  command;
@@ -51,6 +52,8 @@ module ring_node
   logic        crossing;
   logic        accept;
   logic        launch;
+  logic        status;
+  logic        lost;
   logic [15:0] beat;
 
   // header decode
@@ -60,6 +63,10 @@ module ring_node
   assign crossing = req || ack_sync;
   assign accept   = request && clk_ready && !crossing;
   assign launch   = take_q && (beat_q == BEAT_DATA) && !in_frame && clk_ready;
+  assign status   = match && (command == RING_CMD_STATUS);
+
+  // absorbed by the clk side in reset, or dropped before launch
+  assign lost = (req && ack_sync && ack_error) || (take_q && (beat_q == BEAT_DATA) && !in_frame && !clk_ready);
 
   always_comb begin
     beat = in_data;
@@ -70,6 +77,9 @@ module ring_node
     end
     if (match && (command == RING_CMD_COLLECT) && held_valid_q) begin
       beat[RING_VALID_BIT] = 1'b1;
+    end
+    if (status && lost_q) begin
+      beat[RING_ERROR_BIT] = 1'b1;
     end
     if (collect_q && (beat_q == BEAT_DATA) && !in_frame) begin
       beat = held_data_q;
@@ -126,6 +136,19 @@ module ring_node
     end
     if (req && ack_sync && !req_write) begin
       held_data_q <= ack_data;
+    end
+  end
+
+  // lost request flag
+  // A ring reset sets the flag, because it can drop a request whose frame has already left with clean
+  // flags. A loss in the cycle of a status header wins over its clear and is reported by the next one.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      lost_q <= 1'b1;
+    end else if (lost) begin
+      lost_q <= 1'b1;
+    end else if (status) begin
+      lost_q <= 1'b0;
     end
   end
 

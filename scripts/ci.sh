@@ -47,24 +47,17 @@ step() {
 step model make model
 step cases git diff --exit-code --stat tests/cases
 
-# release 1.1 sources: the 1.0 RTL and benches with the ECO's patches applied
-step eco_src make eco-src
-
 # benches and layout side by side
 # The top bench takes 7 cores. The partition bench and then the partition's chain take the other 8, which
 # is what each layout run uses, so the two lanes never ask for more than the machine's 15 cores.
 top_lane() {
   run_step bench_fcb_top signoff run signoff/fcb_top.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_fcb_top
-  run_step bench_fcb_top_eco signoff run signoff/fcb_top_eco.toml --only lock,design,bench -j 7 \
-    --out build/signoff/ci_fcb_top_eco
 }
 
 part_lane() {
   run_step bench_fcb_part signoff run signoff/fcb_part.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/signoff/ci_fcb_part
-  run_step bench_fcb_part_eco signoff run signoff/fcb_part_eco.toml --only lock,design,bench -j 8 \
-    --out build/signoff/ci_fcb_part_eco
   run_step place_fcb_part make place-fcb_part
   run_step check_fcb_part make check-fcb_part
   run_step equiv_fcb_part make equiv-fcb_part
@@ -76,7 +69,7 @@ top_lane &
 part_lane &
 wait
 
-for name in bench_fcb_top bench_fcb_top_eco bench_fcb_part bench_fcb_part_eco place_fcb_part check_fcb_part equiv_fcb_part early_fcb_part \
+for name in bench_fcb_top bench_fcb_part place_fcb_part check_fcb_part equiv_fcb_part early_fcb_part \
     early_fcb_top; do
   report "$name"
 done

@@ -329,6 +329,10 @@ module fcb_part_tb;
 
   task automatic clk_reset_pulse();
     @(negedge clk);
+    clk_reset_now();
+  endtask
+
+  task automatic clk_reset_now();
     rst_n = 1'b0;
     clk_assert = cycle;
     halt_streams(clk_assert + 2);
@@ -489,8 +493,8 @@ module fcb_part_tb;
     ring_expect(REG_SCRATCH, 16'hffff, value);
   endtask
 
-  // frames for other nodes, and commands that change nothing
-  task automatic passing_frames();
+  // frames for other nodes, and a status frame, which returns the lost flag
+  task automatic passing_frames(input bit lost);
     int ids[$];
     longint h;
     h = ring_slot();
@@ -499,10 +503,10 @@ module fcb_part_tb;
         ids.push_back(host.post_at(h + 3 * ids.size(), 4'(other), 2'(other), 16'h0001, fresh_value()));
       end
     end
-    ids.push_back(host.post_at(h + 3 * ids.size(), node(), RING_CMD_NONE, 16'h0001, fresh_value()));
+    ids.push_back(host.post_at(h + 3 * ids.size(), node(), RING_CMD_STATUS, 16'h0001, fresh_value()));
     wait_frames(ids);
     foreach (ids[i]) begin
-      expect_flags(ids[i], 1'b0, 1'b0, $sformatf("frame %0d that the node passes", i));
+      expect_flags(ids[i], 1'b0, i == ids.size() - 1 ? lost : 1'b0, $sformatf("frame %0d that the node passes", i));
       if (host.valid_flag(ids[i])) begin
         fail("a frame for another node returned valid");
       end
@@ -561,6 +565,7 @@ module fcb_part_tb;
       end
     end
     ring_expect(REG_SCRATCH, 16'hffff, expected);
+    expect_status_after(stream_ids, last_window(), "status frame after writes around rst_n");
   endtask
 
   // First accesses after rst_n. The epoch comes in the first cycle after the pin (variant 0), in the
@@ -599,8 +604,10 @@ module fcb_part_tb;
     epoch_odd();
     compare_after_restart("workload");
     to_cycle(restart_q + 2);
+    expect_status(1'b1, "first status frame after power-up");
     ring_expect(REG_ID, 16'hffff, {13'd0, part_id});
     ring_expect(REG_STATUS, 16'h001f, 16'h0018);
+    expect_status(1'b0, "status frame after register reads");
     wait_compared(l1_check.expected_count, l2_check.expected_count);
     print_figure("l1_cycles_per_sample", l1_check.first_valid, l1_check.last_valid, l1_check.valids,
                  l1_check.shortest, l1_check.longest, L1_SAMPLE_CYCLES);
@@ -639,6 +646,7 @@ module fcb_part_tb;
     power_up();
     configure("channels");
     epoch_odd();
+    expect_status(1'b1, "first status frame after power-up");
     errors_seen = 0;
     for (int step = 0; step < 4; step++) begin
       frames_around_clk_reset(step);
@@ -661,16 +669,25 @@ module fcb_part_tb;
     wait_compared(180, 140);
   endtask
 
-  // ring_rst_n at an offset from a write header
+  // ring_out as sampled, also while the host does not check it
+  logic [16:0] out_beats[64];
+
+  always @(posedge ring_clk) begin
+    out_beats[host.cycle % 64] <= {ring_out_frame, ring_out_data};
+  end
+
+  // ring_rst_n for one ring cycle, so that the node's ring reset register is low in h + offset + 1 only
   task automatic ring_reset_during_write(input int offset, inout logic [15:0] scratch);
     logic [15:0] value;
     logic [15:0] first_value;
+    logic [16:0] left;
     longint h;
     longint first;
+    int low;
     int write_id;
     int first_id;
-    int collect_id;
     int read_id;
+    int ids[$];
     value = fresh_value();
     h = ring_slot() + 12;
     read_id = host.post_at(h - 12, node(), RING_CMD_READ, {8'h00, REG_ID}, 16'h0);
@@ -682,19 +699,46 @@ module fcb_part_tb;
     ring_rst_n = 1'b1;
     ring_release = host.cycle;
     host.resume(ring_release + 1);
-    first_value = fresh_value();
+    low = offset + 1;
     first = ring_release + 1;
     if (host.queue_end() > first) begin
       first = host.queue_end();
     end
-    first_id = host.post_at(first, node(), RING_CMD_COLLECT, {8'h00, REG_ID}, 16'h0);
-    collect_id = host.post_at(first + NODE_SPACING, node(), RING_CMD_WRITE, {8'h00, REG_SCRATCH},
-                              first_value);
+
+    // nothing was launched if the register fell by h+2, so a read may come in the first cycle
+    if (low <= 2) begin
+      first_id = host.post_at(first, node(), RING_CMD_READ, {8'h00, REG_SCRATCH}, 16'h0);
+      ids.push_back(host.post_at(first + COLLECT_READY, node(), RING_CMD_COLLECT, {8'h00, REG_SCRATCH}, 16'h0));
+    end else begin
+      first_id = host.post_at(first, node(), RING_CMD_COLLECT, {8'h00, REG_ID}, 16'h0);
+      ids.push_back(host.post_at(first + 3, node(), RING_CMD_COLLECT, {8'h00, REG_ID}, 16'h0));
+    end
+    ids.push_back(host.post_at(first + 9, node(), RING_CMD_STATUS, 16'h0000, 16'h0000));
+    ids.push_back(host.post_at(first + 12, node(), RING_CMD_STATUS, 16'h0000, 16'h0000));
     host.wait_frame(first_id);
-    host.wait_frame(collect_id);
-    expect_collect(first_id, 1'b0, 16'h0, "collect in the first ring cycle after a ring reset");
-    expect_flags(collect_id, 1'b0, 1'b0, "write after a ring reset");
+    wait_frames(ids);
+    if (low <= 2) begin
+      expect_flags(first_id, 1'b0, 1'b0, "read in the first ring cycle after a ring reset");
+      expect_collect(ids[0], 1'b1, scratch, $sformatf("collect after a ring reset in h+%0d", low));
+    end else begin
+      expect_collect(first_id, 1'b0, 16'h0, "collect in the first ring cycle after a ring reset");
+      expect_collect(ids[0], 1'b0, 16'h0, "second collect after a ring reset");
+    end
+    expect_flags(ids[1], 1'b0, 1'b1, $sformatf("status frame after a ring reset in h+%0d", low));
+    expect_flags(ids[2], 1'b0, 1'b0, "second status frame after a ring reset");
+
+    // the write header as it left the node in h+1
+    left = out_beats[(h + 1) % 64];
+    if (low <= 0 && left[16]) begin
+      fail($sformatf("write header met by a ring reset left the node as %h", left[15:0]));
+    end else if (low > 0 && left !== {1'b1, host.frames[write_id].header}) begin
+      fail($sformatf("write header before a ring reset in h+%0d left as %b %h", low, left[16], left[15:0]));
+    end
     host.gap(NODE_SPACING);
+    ring_expect(REG_SCRATCH, 16'hffff, low >= 3 ? value : scratch);
+
+    first_value = fresh_value();
+    ring_write(REG_SCRATCH, first_value);
     ring_expect(REG_SCRATCH, 16'hffff, first_value);
     scratch = first_value;
   endtask
@@ -706,7 +750,7 @@ module fcb_part_tb;
     epoch_odd();
     compare_after_restart("channels");
     scratch = 16'h0000;
-    for (int offset = 0; offset <= NODE_SPACING; offset++) begin
+    for (int offset = -1; offset <= NODE_SPACING; offset++) begin
       ring_reset_during_write(offset, scratch);
     end
     wait_compared(180, 140);
@@ -725,7 +769,8 @@ module fcb_part_tb;
     write_read(3);
     write_read(NODE_SPACING - 1);
     write_read(NODE_SPACING);
-    passing_frames();
+    passing_frames(1'b1);
+    expect_status(1'b0, "second status frame of the ring run");
     errors_seen = 0;
     for (int step = 0; step < 3; step++) begin
       frames_around_clk_reset(step);
@@ -860,6 +905,7 @@ module fcb_part_tb;
     longint target;
     logic [31:0] epochs[1];
     power_up();
+    expect_status(1'b1, "first status frame after power-up");
     configure("oddepoch");
     $readmemh("tests/cases/oddepoch/epochs.hex", epochs);
     pulse_epoch(cycle + 2);
@@ -892,6 +938,7 @@ module fcb_part_tb;
     pulse_epoch(restart_q - 1);
     expect_restart(restart_q + EPOCH_RESTART);
     to_cycle(restart_q + L1_FIRST + L2_SAMPLE_CYCLES + 1);
+    expect_status(1'b0, "status frame at the end");
   endtask
 
   // State updates in every cycle around visits, kept invisible so that the model still holds. Enabled
@@ -950,6 +997,257 @@ module fcb_part_tb;
     wait_compared(180, 145);
   endtask
 
+  // clock edges, measured once, for placing a clk reset against the ring cycles
+  clock_edges_t clk_edges;
+  clock_edges_t ring_edges;
+  longint rst_fall_ps;
+  longint rst_rise_ps;
+
+  // through a real, since Verilator rounds $realtime to the time unit inside a cast
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  initial begin
+    @(posedge clk);
+    clk_edges.first_ps = now_ps();
+    @(posedge clk);
+    clk_edges.period_ps = now_ps() - clk_edges.first_ps;
+  end
+
+  initial begin
+    @(posedge ring_clk);
+    ring_edges.first_ps = now_ps();
+    @(posedge ring_clk);
+    ring_edges.period_ps = now_ps() - ring_edges.first_ps;
+  end
+
+  always @(negedge rst_n) begin
+    rst_fall_ps = now_ps();
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_ps = now_ps();
+  end
+
+  // the node's clk reset register is the partition's input register
+  localparam int RESET_EDGE = 1;
+
+  function automatic clk_window_t last_window();
+    return clk_window(clk_edges, ring_edges, rst_fall_ps, rst_rise_ps, RESET_EDGE);
+  endfunction
+
+  function automatic bit clear_of_ring_edges(input longint at_ps);
+    longint previous;
+    previous = edge_ps(ring_edges, edges_by(ring_edges, at_ps));
+    return at_ps - previous >= 50 && previous + ring_edges.period_ps - at_ps >= 50;
+  endfunction
+
+  // rst_n assertion for a register falling on clk edge edge_in_f of a ring cycle f from the given one on.
+  // A register edge within 50 ps of a ring edge is avoided, since there the outcome rests on event order.
+  function automatic longint plan_clk_reset(input longint from, input int edge_in_f, output clk_window_t window);
+    longint f;
+    longint low_ps;
+    longint assert_ps;
+    longint release_ps;
+    f = from;
+    while (1) begin
+      low_ps = edge_after(clk_edges, edge_ps(ring_edges, f), edge_in_f);
+      assert_ps = low_ps - (RESET_EDGE - 1) * clk_edges.period_ps - clk_edges.period_ps / 2;
+      release_ps = assert_ps + RESET_CYCLES * clk_edges.period_ps;
+      window = clk_window(clk_edges, ring_edges, assert_ps, release_ps, RESET_EDGE);
+      if (assert_ps > now_ps() + clk_edges.period_ps && window.f == f && window.edge_in_f == edge_in_f
+          && clear_of_ring_edges(low_ps) && clear_of_ring_edges(edge_after(clk_edges, release_ps, RESET_EDGE))) begin
+        return assert_ps;
+      end
+      f++;
+    end
+  endfunction
+
+  task automatic to_falling_clk_edge(input longint at_ps);
+    #(real'(at_ps - now_ps() - clk_edges.period_ps / 4) / 1000.0);
+    @(negedge clk);
+    if (now_ps() != at_ps) begin
+      fail($sformatf("bench schedule: clk falls at %0d ps, planned for %0d ps", now_ps(), at_ps));
+    end
+  endtask
+
+  task automatic expect_status(input bit lost, input string what);
+    int id;
+    id = host.post(node(), RING_CMD_STATUS, 16'h0000, 16'h0000);
+    host.wait_frame(id);
+    expect_flags(id, 1'b0, lost, what);
+  endtask
+
+  // flag after writes around rst_n
+  task automatic expect_status_after(input int ids[$], input clk_window_t window, input string what);
+    logic [3:0] outcomes;
+    string reason;
+    int id;
+    bit lost;
+    bit must;
+    bit may;
+    must = 1'b0;
+    may = 1'b0;
+    foreach (ids[i]) begin
+      outcomes = allowed_outcomes(window, host.frames[ids[i]].sent_cycle);
+      if (outcomes[ABSORBED] || outcomes[DROPPED]) begin
+        may = 1'b1;
+        if (!outcomes[PERFORMED] && !outcomes[REFUSED]) begin
+          must = 1'b1;
+        end
+      end
+    end
+    id = host.post(node(), RING_CMD_STATUS, 16'h0000, 16'h0000);
+    host.wait_frame(id);
+    lost = host.error_flag(id);
+    note($sformatf("%s: f %0d, g %0d, clk edge %0d, status %0d", what, window.f, window.g, window.edge_in_f, lost));
+    if (lost && !may || !lost && must) begin
+      reason = "no write was lost";
+      if (must) begin
+        reason = "a write was lost";
+      end
+      fail($sformatf("%s: status returned %h, though %s", what, host.frames[id].header_out, reason));
+    end
+    host.gap(NODE_SPACING - 3);
+  endtask
+
+  // One write or read with its header in f + offset, a status frame 5 cycles after the header and
+  // another after the reset. An absorbed request is recorded in h+5, so only the second reports it.
+  task automatic lost_point(input int edge_in_f, input int offset, input bit read);
+    logic [15:0] value;
+    logic [15:0] data;
+    logic [15:0] header;
+    clk_window_t window;
+    longint assert_ps;
+    longint h;
+    int request_id;
+    int early_id;
+    int collect_id;
+    bit valid;
+    bit late;
+    value = fresh_value();
+    ring_write(REG_SCRATCH, value);
+    if (read) begin
+      ring_expect(REG_ID, 16'hffff, {13'd0, part_id});
+    end
+    assert_ps = plan_clk_reset(ring_slot() - offset, edge_in_f, window);
+    h = window.f + offset;
+    request_id = host.post_at(h, node(), read ? RING_CMD_READ : RING_CMD_WRITE, {8'h00, REG_SCRATCH}, value);
+    early_id = host.post_at(h + 5, node(), RING_CMD_STATUS, 16'h0000, 16'h0000);
+    to_falling_clk_edge(assert_ps);
+    clk_reset_now();
+    host.wait_frame(request_id);
+    host.wait_frame(early_id);
+    if (host.cycle < window.g + 3) begin
+      to_ring_cycle(window.g + 3);
+    end
+    if (read) begin
+      collect_id = host.post(node(), RING_CMD_COLLECT, {8'h00, REG_SCRATCH}, 16'h0000);
+      host.wait_frame(collect_id);
+      valid = host.valid_flag(collect_id);
+      data = host.frames[collect_id].data_out;
+    end else begin
+      host.read(node(), REG_SCRATCH, data, valid);
+    end
+    host.status(node(), late);
+    header = host.frames[request_id].header_out;
+    note($sformatf("lost sweep: %s in %s, clk edge %0d, f %0d, g %0d: header %h, status %0d %0d, valid %0d data %h",
+                   request_name(read), cycle_name("f", offset), edge_in_f, window.f, window.g, header,
+                   host.error_flag(early_id), late, valid, data));
+    judge_outcome($sformatf("%s in %s, reset register on clk edge %0d of f", request_name(read),
+                            cycle_name("f", offset), edge_in_f),
+                  window, h, read, header, host.error_flag(early_id), late, valid, data, value, {13'd0, part_id});
+    host.gap(NODE_SPACING);
+  endtask
+
+  // rst_n with traffic around it and a write refused in f+3, before any status frame
+  task automatic clk_reset_with_traffic();
+    clk_window_t window;
+    longint assert_ps;
+    longint first;
+    int ids[$];
+    int refused_id;
+    assert_ps = plan_clk_reset(ring_slot() + 12, 5, window);
+    first = window.f - 12;
+    for (int i = 0; i < 5; i++) begin
+      ids.push_back(host.post_at(first + 3 * i, i % 2 == 0 ? 4'(part_id + 1) : node(), i % 2 == 0 ? RING_CMD_WRITE
+                                 : RING_CMD_COLLECT, {8'h00, REG_SCRATCH}, fresh_value()));
+    end
+    refused_id = host.post_at(window.f + 3, node(), RING_CMD_WRITE, {8'h00, REG_SCRATCH}, fresh_value());
+    for (int i = 0; i < 3; i++) begin
+      ids.push_back(host.post_at(window.f + 6 + 3 * i, i % 2 == 0 ? node() : 4'(part_id + 2), RING_CMD_COLLECT,
+                                 {8'h00, REG_SCRATCH}, fresh_value()));
+    end
+    to_falling_clk_edge(assert_ps);
+    clk_reset_now();
+    wait_frames(ids);
+    host.wait_frame(refused_id);
+    expect_flags(refused_id, 1'b0, 1'b1, "write in f+3 of a clk reset");
+    host.gap(NODE_SPACING);
+  endtask
+
+  // both resets at the partition's minimum lengths, then a status frame and a write in g+2
+  task automatic both_resets();
+    clk_window_t window;
+    logic [15:0] value;
+    logic [15:0] data;
+    longint h;
+    int status_id;
+    int write_id;
+    bit valid;
+    bit late;
+    to_ring_cycle(host.queue_end() + 1);
+    @(negedge clk);
+    ring_rst_n = 1'b0;
+    host.suspend();
+    fork
+      clk_reset_now();
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_release = host.cycle;
+        host.resume(ring_release + 1);
+        status_id = host.post_at(ring_release + 1, node(), RING_CMD_STATUS, 16'h0000, 16'h0000);
+      end
+    join
+    window = last_window();
+    value = fresh_value();
+    h = window.g + 2 > ring_slot() ? window.g + 2 : ring_slot();
+    write_id = host.post_at(h, node(), RING_CMD_WRITE, {8'h00, REG_SCRATCH}, value);
+    host.wait_frame(status_id);
+    host.wait_frame(write_id);
+    expect_flags(status_id, 1'b0, 1'b1, "status frame in the first ring cycle after both resets");
+    to_ring_cycle(h + NODE_SPACING);
+    host.status(node(), late);
+    host.read(node(), REG_SCRATCH, data, valid);
+    judge_outcome($sformatf("write in g+%0d after both resets", h - window.g), window, h, 1'b0,
+                  host.frames[write_id].header_out, 1'b0, late, valid, data, value, 16'h0000);
+    host.gap(NODE_SPACING);
+  endtask
+
+  localparam int LOST_EDGES[5] = '{1, 2, 3, 4, 9};
+  localparam int LOST_FIRST = -5;
+  localparam int LOST_LAST = 7;
+
+  task automatic run_lost();
+    power_up();
+    to_ring_cycle(host.cycle + 4);
+    clk_reset_with_traffic();
+    expect_status(1'b1, "first status frame, after power-up and rst_n");
+    expect_status(1'b0, "second status frame");
+    foreach (LOST_EDGES[e]) begin
+      for (int offset = LOST_FIRST; offset <= LOST_LAST; offset++) begin
+        lost_point(LOST_EDGES[e], offset, 1'b0);
+        lost_point(LOST_EDGES[e], offset, 1'b1);
+      end
+    end
+    both_resets();
+    expect_status(1'b0, "status frame at the end");
+  endtask
+
   // dispatch and watchdog
   initial begin
     rst_n = 1'b0;
@@ -985,6 +1283,7 @@ module fcb_part_tb;
       "mbist_fault": run_mbist(1'b1);
       "epochs": run_epochs();
       "updates": run_updates();
+      "lost": run_lost();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

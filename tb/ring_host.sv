@@ -167,6 +167,14 @@ module ring_host #(
     wait_frame(id);
   endtask
 
+  // reads and clears the lost flag of a node
+  task automatic status(input logic [3:0] node, output bit lost);
+    int id;
+    id = post(node, RING_CMD_STATUS, 16'h0, 16'h0);
+    wait_frame(id);
+    lost = error_flag(id);
+  endtask
+
   // read, then collect until the value is there
   task automatic read(input logic [3:0] node, input logic [7:0] address, output logic [15:0] value,
                       output bit ok);
@@ -251,6 +259,9 @@ module ring_host #(
         end
         if (value[RING_BUSY_BIT] && f.header[RING_CMD_LSB +: 2] == RING_CMD_COLLECT) begin
           fail($sformatf("ring header %h: a collect was refused busy", value));
+        end
+        if (value[RING_BUSY_BIT] && f.header[RING_CMD_LSB +: 2] == RING_CMD_STATUS) begin
+          fail($sformatf("ring header %h: a status frame was refused busy", value));
         end
       end
       1: begin

@@ -1,9 +1,8 @@
 #!/bin/bash
-# bad copies of the release 1.1 ring node against both benches; run from the repository root after
-# make eco-src. Every patch here must fail at least one run of some bench. Patch names may be given
+# bad copies of the ring node's lost-request logic against both benches; run from the repository root. Every patch here must fail at least one run of some bench. Patch names may be given
 # to run only those.
 set -u
-out=${OUT:-build/faults/eco}
+out=${OUT:-build/faults/ring_node}
 jobs=${JOBS:-3}
 rm -rf "$out"
 mkdir -p "$out"
@@ -12,14 +11,14 @@ mkdir -p "$out"
 sources() {
   python3 - "$1" "$2" <<'PY'
 import json, sys
-design = json.load(open(f"designs/{sys.argv[1]}_eco.json"))
+design = json.load(open(f"designs/{sys.argv[1]}.json"))
 files = design["files"] + design["bench"]["files"]
-print(" ".join(f.replace("build/eco/src", sys.argv[2]) for f in files))
+print(" ".join(sys.argv[2] + "/" + f if f.startswith(("rtl/", "tb/")) else f for f in files))
 PY
 }
 
 runs() {
-  python3 -c "import json; print('\n'.join(json.load(open('designs/$1_eco.json'))['bench']['plusargs']))"
+  python3 -c "import json; print('\n'.join(json.load(open('designs/$1.json'))['bench']['plusargs']))"
 }
 
 check() {
@@ -48,16 +47,17 @@ check() {
 
 patches=()
 for name in "$@"; do
-  patches+=("tests/faults/eco/$name.patch")
+  patches+=("tests/faults/ring_node/$name.patch")
 done
 if [ ${#patches[@]} -eq 0 ]; then
-  patches=(tests/faults/eco/*.patch)
+  patches=(tests/faults/ring_node/*.patch)
 fi
 
 for patch in "${patches[@]}"; do
   name=$(basename "$patch" .patch)
   mkdir -p "$out/$name"
-  cp -r build/eco/src "$out/$name/src"
+  mkdir -p "$out/$name/src"
+  cp -r rtl tb "$out/$name/src/"
   patch -d "$out/$name/src" -p1 --quiet --no-backup-if-mismatch < "$patch" || { echo "$name: does not apply"; exit 1; }
 done
 
