@@ -352,6 +352,7 @@ module fcb_part
 
   mem_64x256 u_state_l1 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (state_l1_ce),
     .we          (state_l1_we),
     .addr        (state_l1_addr),
@@ -366,6 +367,7 @@ module fcb_part
 
   mem_64x256 u_state_l2 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (state_l2_ce),
     .we          (state_l2_we),
     .addr        (state_l2_addr),
@@ -380,6 +382,7 @@ module fcb_part
 
   mem_256x64 u_dline_l1 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (dline_l1_ce),
     .we          (dline_l1_we),
     .addr        (dline_l1_addr),
@@ -394,6 +397,7 @@ module fcb_part
 
   mem_256x64 u_dline_l2 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (dline_l2_ce),
     .we          (dline_l2_we),
     .addr        (dline_l2_addr),
@@ -408,6 +412,7 @@ module fcb_part
 
   mem_256x64 u_coef (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (coef_ce),
     .we          (coef_we),
     .addr        (coef_addr),
@@ -422,6 +427,7 @@ module fcb_part
 
   mem_256x64 u_bias (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (bias_ce),
     .we          (bias_we),
     .addr        (bias_addr),
@@ -436,6 +442,7 @@ module fcb_part
 
   mem_256x64 u_nav (
     .clk         (clk),
+    .test_mode   (test_mode),
     .ce          (nav_ce),
     .we          (nav_we),
     .addr        (nav_addr),
