@@ -6,16 +6,18 @@ read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# SRAM clock pins off the net
-# Left on the net, the SRAMs would get a tree of their own that runs ahead of the flops. They are joined to
-# the register tree once it is built.
+# SRAM clock gates off the net
+# Each SRAM clock pin is driven by its own clock gate. Left on the net, the gates would get a branch of their
+# own that runs ahead of the flops. They are hung on the register tree once it is built.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set srams {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set pin [$inst findITerm clk]
-    dict set srams $inst [$pin getNet]
-    $pin disconnect
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    set clock_pin [[$gate getInst] findITerm CLK]
+    dict set srams $inst [list [$gate getInst] [$clock_pin getNet]]
+    $clock_pin disconnect
   }
 }
 
@@ -48,7 +50,7 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-dict for {sram root} $srams {
+proc nearest_leaf {sram root} {
   lassign [[$sram findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -64,25 +66,138 @@ dict for {sram root} $srams {
       set best_distance $distance
     }
   }
-  [$sram findITerm clk] connect $best
+  return $best
 }
 
-# SRAM clock buffers
-# Each SRAM clock pin gets a buffer of its own beside it. Its pin load on the shared leaf would slow the edge
-# at the read data registers on that leaf past the 60 ps slew limit.
-dict for {sram root} $srams {
-  lassign [[$sram findITerm clk] getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [$sram getName]/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock -net_name sram_clock
+proc upstream_nets {net} {
+  set chain [list $net]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend chain $net
+  }
+  return $chain
 }
 
-# port budgets against the built tree
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  error "no clock arrival at $pin in $corner"
+}
+
+proc arrivals {pin} {
+  estimate_parasitics -placement
+  return [list [arrival $pin ss] [arrival $pin ff]]
+}
+
+proc arrival_error {got reference} {
+  return [expr {max(abs([lindex $got 0] - [lindex $reference 0]), abs([lindex $got 1] - [lindex $reference 1]))}]
+}
+
+# timing against the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM clock reference
+# Release 1.1 hung each SRAM clock pin on the leaf nearest it, through a BUFx6f of its own beside the pin.
+# That arrival is measured here at SS and FF as each macro's target, with the same buffer.
+set macro_clock {}
+dict for {sram entry} $srams {
+  lassign $entry gate root
+  set name [$sram getName]
+  set pin [$sram findITerm clk]
+  set gated_net [$pin getNet]
+  set leaf [nearest_leaf $sram $root]
+  $pin disconnect
+  $pin connect $leaf
+  lassign [$pin getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  set reference [arrivals $name/clk]
+  set buffer_input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
+  dict set macro_clock $sram [list $gate $leaf $reference]
+}
+
+# SRAM clock gates on the tree
+# The gate and the buffer after it add more delay than the leaf buffer they stand in for, so each gate takes
+# the latest net up the leaf's branch that reaches the pin no later than the target at SS. Delay buffers
+# ahead of the gate then close the rest, and each choice is kept only when it brings both corners closer.
+set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set report {}
+dict for {sram entry} $macro_clock {
+  lassign $entry gate leaf reference
+  set name [$sram getName]
+  set clock_pin [$gate findITerm CLK]
+  set chosen ""
+  foreach net [upstream_nets $leaf] {
+    $clock_pin connect $net
+    set got [arrivals $name/clk]
+    $clock_pin disconnect
+    set chosen $net
+    if {[lindex $got 0] <= [lindex $reference 0] + 0.002} {
+      break
+    }
+  }
+  $clock_pin connect $chosen
+  set got [arrivals $name/clk]
+  set delays 0
+  while {$delays < 3 && [lindex $got 0] < [lindex $reference 0] - 0.003} {
+    set best ""
+    set best_error [arrival_error $got $reference]
+    lassign [$clock_pin getAvgXY] found x y
+    foreach cell $delay_cells {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      set trial [arrivals $name/clk]
+      set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+      set error [arrival_error $trial $reference]
+      if {$error < $best_error - 0.0005} {
+        set best $cell
+        set best_error $error
+      }
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [$clock_pin getNet]
+      $clock_pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      $clock_pin connect $input_net
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    set got [arrivals $name/clk]
+    incr delays
+  }
+  lappend report [list $name [$chosen getName] $delays $reference $got]
+}
+
+# final SRAM clock arrivals, once every gate is on its net
+set lines [list "macro tree_net delay_buffers target_ss target_ff arrival_ss arrival_ff error_ss error_ff"]
+estimate_parasitics -placement
+foreach row $report {
+  lassign $row name net delays reference
+  set got [list [arrival $name/clk ss] [arrival $name/clk ff]]
+  lappend lines [format "%s %s %d %.4f %.4f %.4f %.4f %+.4f %+.4f" $name $net $delays {*}$reference {*}$got \
+    [expr {[lindex $got 0] - [lindex $reference 0]}] [expr {[lindex $got 1] - [lindex $reference 1]}]]
+}
+set channel [open $results/4_cts_macro_clock.rpt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
 
 repair_timing -setup
 repair_timing -hold -hold_margin 0.005

@@ -212,7 +212,7 @@ early-fcb_top: $(TOP)/synth.v
 $(PART)/views/fcb_part.lef: $(PART)/6_final.odb $(call stamped,flow/fcb_part/abstract.tcl)
 	mkdir -p $(@D)
 	for corner in ss tt ff; do \
-		CORNERS=$$corner $(call layout,fcb_part,flow/fcb_part/abstract.tcl,$(PART)/views/abstract_$$corner.log); \
+		CORNERS=$$corner $(call layout,fcb_part,flow/fcb_part/abstract.tcl,$(PART)/views/abstract_$$corner.log) || exit 1; \
 	done
 
 # top abstract for the chip level, written the same way

@@ -78,3 +78,15 @@ reason = "held by the core side while the acknowledge is high, and taken by the 
 scheme = "static"
 from = ["part_id"]
 reason = "tied to the partition's index at the top and never changes"
+
+# power of release 1.2
+# The SRAM clocks and read registers are gated, so a partition draws about 25.1 mW on the workload with its
+# logic as in release 1.1. The logic outside the SRAMs must come down by a tenth from 9.990 mW (run 021).
+[[goal]]
+figure = "power_mw"
+max = 26
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.991

@@ -107,3 +107,9 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]
 reason = "scan data is captured only while scan_en is high, in scan_shift, where it is timed on clk; in func and mbist scan_en is held low and the port is bounded by the shift period"
+
+# power of release 1.2
+# Eight partitions at the partition's goal of 26 mW and the top's own logic of about 4 mW.
+[[goal]]
+figure = "power_mw"
+max = 213
