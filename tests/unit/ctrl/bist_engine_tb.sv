@@ -56,43 +56,43 @@ module bist_engine_tb;
   );
 
   mem_64x256 u_state_l1 (
-    .clk (clk), .ce (func_wide_ce[0]), .we (func_wide_we[0]), .addr (func_wide_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_wide_ce[0]), .we (func_wide_we[0]), .addr (func_wide_addr),
     .wd (func_wide_wd), .rd_q (wide_rd[0]), .bist_active (bist_active), .bist_ce (wide_ce),
     .bist_we (wide_we), .bist_addr (wide_addr), .bist_wd (wide_wd)
   );
 
   mem_64x256 u_state_l2 (
-    .clk (clk), .ce (func_wide_ce[1]), .we (func_wide_we[1]), .addr (func_wide_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_wide_ce[1]), .we (func_wide_we[1]), .addr (func_wide_addr),
     .wd (func_wide_wd), .rd_q (wide_rd[1]), .bist_active (bist_active), .bist_ce (wide_ce),
     .bist_we (wide_we), .bist_addr (wide_addr), .bist_wd (wide_wd)
   );
 
   mem_256x64 u_dline_l1 (
-    .clk (clk), .ce (func_deep_ce[0]), .we (func_deep_we[0]), .addr (func_deep_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_deep_ce[0]), .we (func_deep_we[0]), .addr (func_deep_addr),
     .wd (func_deep_wd), .rd_q (deep_rd[0]), .bist_active (bist_active), .bist_ce (deep_ce),
     .bist_we (deep_we), .bist_addr (deep_addr), .bist_wd (deep_wd)
   );
 
   mem_256x64 u_dline_l2 (
-    .clk (clk), .ce (func_deep_ce[1]), .we (func_deep_we[1]), .addr (func_deep_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_deep_ce[1]), .we (func_deep_we[1]), .addr (func_deep_addr),
     .wd (func_deep_wd), .rd_q (deep_rd[1]), .bist_active (bist_active), .bist_ce (deep_ce),
     .bist_we (deep_we), .bist_addr (deep_addr), .bist_wd (deep_wd)
   );
 
   mem_256x64 u_coef (
-    .clk (clk), .ce (func_deep_ce[2]), .we (func_deep_we[2]), .addr (func_deep_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_deep_ce[2]), .we (func_deep_we[2]), .addr (func_deep_addr),
     .wd (func_deep_wd), .rd_q (deep_rd[2]), .bist_active (bist_active), .bist_ce (deep_ce),
     .bist_we (deep_we), .bist_addr (deep_addr), .bist_wd (deep_wd)
   );
 
   mem_256x64 u_bias (
-    .clk (clk), .ce (func_deep_ce[3]), .we (func_deep_we[3]), .addr (func_deep_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_deep_ce[3]), .we (func_deep_we[3]), .addr (func_deep_addr),
     .wd (func_deep_wd), .rd_q (deep_rd[3]), .bist_active (bist_active), .bist_ce (deep_ce),
     .bist_we (deep_we), .bist_addr (deep_addr), .bist_wd (deep_wd)
   );
 
   mem_256x64 u_nav (
-    .clk (clk), .ce (func_deep_ce[4]), .we (func_deep_we[4]), .addr (func_deep_addr),
+    .clk (clk), .test_mode (1'b0), .ce (func_deep_ce[4]), .we (func_deep_we[4]), .addr (func_deep_addr),
     .wd (func_deep_wd), .rd_q (deep_rd[4]), .bist_active (bist_active), .bist_ce (deep_ce),
     .bist_we (deep_we), .bist_addr (deep_addr), .bist_wd (deep_wd)
   );

@@ -23,7 +23,7 @@ bench() {
 
 bench part_ctrl_tb rtl/fcb_pkg.sv rtl/part_ctrl.sv tests/unit/ctrl/part_ctrl_tb.sv
 bench ring_node_tb rtl/fcb_pkg.sv rtl/sync_2ff.sv rtl/ring_node.sv rtl/ring_regs.sv tests/unit/ctrl/ring_node_tb.sv
-bench bist_engine_tb rtl/bist_march.sv rtl/bist_engine.sv rtl/mem_64x256.sv rtl/mem_256x64.sv \
+bench bist_engine_tb rtl/bist_march.sv rtl/bist_engine.sv rtl/clock_gate.sv tests/unit/icg_model.sv rtl/mem_64x256.sv rtl/mem_256x64.sv \
   tests/unit/ctrl/fakeram7_64x256_stuck.sv tests/unit/ctrl/fakeram_256x64_stuck.sv tests/unit/ctrl/bist_engine_tb.sv
 bench fcb_part_tb \
   rtl/fcb_pkg.sv rtl/bist_engine.sv rtl/bist_march.sv rtl/chan_acc.sv rtl/chan_comb.sv \
