@@ -22,11 +22,12 @@ TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
 	check-arrival check-floorplan check-targets check-faults check-scan-fault check-xprop-fault \
 	check-mbist-fault check-targets-fault
 
-checks: check-scan check-xprop check-mbist check-targets check-bumps
+checks: check-scan check-xprop check-mbist check-targets check-bumps check-pins check-macro-clock
 check-scan: check-scan-part check-scan-top
 check-xprop: check-xprop-rtl-part check-xprop-rtl-top check-xprop-synth-part check-xprop-synth-top \
 	check-xprop-netlist-part check-xprop-netlist-top
-check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault
+check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault \
+	check-pins-fault
 
 # cell models
 # Zero-delay models written from the slow-corner Liberty of the three thresholds. Flops and latches update
@@ -268,3 +269,26 @@ check-bumps-fault:
 	! cmp -s $(IR)/moved.tcl flow/fcb_top/pdn.tcl
 	python3 scripts/power/bumps.py --grid $(IR)/moved.tcl --toml $(IR)/moved.toml
 	! cmp -s $(IR)/moved.toml signoff/fcb_top.bumps.toml
+
+# partition outline and pins
+# The partition's outline, pins and pin order are those of release 1.1, whose LEF gave the committed list.
+.PHONY: check-pins check-pins-fault check-macro-clock
+PART_LEF ?= $(PART_RESULTS)/views/fcb_part.lef
+PINS_EXPECTED := tests/cases/fcb_part_pins_1.1.txt
+
+check-pins:
+	python3 scripts/checks/lef_pins.py $(PART_LEF) --macro fcb_part --against $(PINS_EXPECTED)
+
+check-pins-fault:
+	mkdir -p $(CHECKS)/pins_fault
+	awk '/^  PIN epoch$$/ {moved = 1} moved && /RECT/ && !done {$$2 = $$2 + 0.144; $$4 = $$4 + 0.144; done = 1} 1' \
+		$(PART_LEF) > $(CHECKS)/pins_fault/fcb_part.lef
+	! python3 scripts/checks/lef_pins.py $(CHECKS)/pins_fault/fcb_part.lef --macro fcb_part --against $(PINS_EXPECTED)
+
+# SRAM clock arrivals
+# Each SRAM's clock arrival at SS and FF, its gate's enable setup and the buffers ahead of its inputs, from
+# the final database.
+check-macro-clock:
+	mkdir -p $(CHECKS)
+	REPORT=$(CHECKS)/macro_clock.rpt $(call layout,fcb_part,flow/checks/macro_clock.tcl,$(CHECKS)/macro_clock.log)
+	cat $(CHECKS)/macro_clock.rpt

@@ -131,58 +131,101 @@ dict for {sram entry} $srams {
 # SRAM clock gates on the tree
 # The gate and the buffer after it add more delay than the leaf buffer they stand in for, so each gate takes
 # the latest net up the leaf's branch that reaches the pin no later than the target at SS. Delay buffers
-# ahead of the gate then close the rest, and each choice is kept only when it brings both corners closer.
+# ahead of the gate then add delay, and a larger buffer at the SRAM pin takes some off, each kept only when
+# it brings both corners closer. Gates that share a net load it, so every gate is hung a second time once
+# all are on the tree.
 set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-set report {}
-dict for {sram entry} $macro_clock {
-  lassign $entry gate leaf reference
+set buffer_cells {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+proc remove_delay {clock_pin} {
+  set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [$clock_pin getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  $clock_pin connect $input_net
+}
+
+proc add_delay {gate cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_delay -net_name sram_clock_delay
+}
+
+# the SRAM pin's own buffer, sized for the least error; larger sizes pull the pin earlier
+proc size_buffer {sram reference} {
+  global buffer_cells
+  set name [$sram getName]
+  set buffer [[[$sram findITerm clk] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
+  set best ""
+  set best_error 0
+  foreach cell $buffer_cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    set error [arrival_error [arrivals $name/clk] $reference]
+    if {$best eq "" || $error < $best_error - 0.5} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  return $best_error
+}
+
+proc hang_gate {sram gate leaf reference} {
+  global delay_cells
   set name [$sram getName]
   set clock_pin [$gate findITerm CLK]
+  while {[$clock_pin getNet] ne "NULL" && [string match sram_clock_delay* [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
+    remove_delay $clock_pin
+  }
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
   set chosen ""
   foreach net [upstream_nets $leaf] {
     $clock_pin connect $net
     set got [arrivals $name/clk]
     $clock_pin disconnect
     set chosen $net
-    if {[lindex $got 0] <= [lindex $reference 0] + 0.002} {
+    if {[lindex $got 0] <= [lindex $reference 0] + 2.0} {
       break
     }
   }
   $clock_pin connect $chosen
-  set got [arrivals $name/clk]
+  set error [size_buffer $sram $reference]
   set delays 0
-  while {$delays < 3 && [lindex $got 0] < [lindex $reference 0] - 0.003} {
+  while {$delays < 3 && $error > 2.0} {
     set best ""
-    set best_error [arrival_error $got $reference]
-    lassign [$clock_pin getAvgXY] found x y
+    set best_error $error
     foreach cell $delay_cells {
-      insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
-      set trial [arrivals $name/clk]
-      set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-      set error [arrival_error $trial $reference]
-      if {$error < $best_error - 0.0005} {
+      add_delay $gate $cell
+      set trial [size_buffer $sram $reference]
+      if {$trial < $best_error - 0.5} {
         set best $cell
-        set best_error $error
+        set best_error $trial
       }
-      set input_net [[$buffer findITerm A] getNet]
-      set output_net [$clock_pin getNet]
-      $clock_pin disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output_net
-      $clock_pin connect $input_net
+      remove_delay $clock_pin
     }
     if {$best eq ""} {
       break
     }
-    insert_buffer -buffer_cell $best -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name sram_clock_delay -net_name sram_clock_delay
-    set got [arrivals $name/clk]
+    add_delay $gate $best
+    set error [size_buffer $sram $reference]
     incr delays
   }
-  lappend report [list $name [$chosen getName] $delays $reference $got]
+  return [list $name [$chosen getName] $delays $reference]
+}
+
+foreach pass {first second} {
+  set report {}
+  dict for {sram entry} $macro_clock {
+    lassign $entry gate leaf reference
+    lappend report [hang_gate $sram $gate $leaf $reference]
+  }
 }
 
 # final SRAM clock arrivals, once every gate is on its net

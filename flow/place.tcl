@@ -15,6 +15,25 @@ write_def $results/2_1_stitched.def
 # port buffers
 buffer_ports
 
+# An input that only a synchronizer's first flop reads gets no buffer from buffer_ports, and every port must
+# meet a buffer before its logic.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set synchronizer 1
+  foreach iterm [$net getITerms] {
+    if {![string match *DF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+      set synchronizer 0
+    }
+  }
+  if {$synchronizer} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -net_name port_buffer
+  }
+}
+
 # global placement
 global_placement -timing_driven -density 0.62
 estimate_parasitics -placement

@@ -37,6 +37,12 @@ set south_width [expr {5 * $deep_width + 2 * $halo + 3 * ($channel_rows + 2 * $h
 set width [expr {max(sqrt($core_area), $south_width)}]
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {ceil($core_area / $width / 2.16) * 2.16}]
+puts [format "outline for 53%%: core %.3f x %.3f um" $width $height]
+
+# The partition keeps the outline of its first release, since the top, its pins and its pin order are built
+# around it. Later netlists are judged by their utilization within it.
+set width 163.728
+set height 164.16
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
@@ -111,39 +117,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # pins
-# Clocks enter at the middle of the north edge. The rest of the north side lies between the state macros,
-# samples leave over the L1 and L2 pin channels of the south edge, and the ring runs west to east.
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
-  }
-  return $names
-}
-
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
-set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$middle - 0.48}] $die_height] -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M5 -location [list [expr {$middle + 0.48}] $die_height] -force_to_die_boundary
-
-set north_ports [port_names {rst_n ring_rst_n part_id* epoch upd_valid upd_data* bist_start bist_done bist_fail
-  scan_in* scan_out* scan_en test_mode}]
-set_io_pin_constraint -pin_names $north_ports \
-  -region top:[expr {$left + $wide_width + $halo}]-[expr {$right - $wide_width - $halo}]
-set_io_pin_constraint -pin_names [port_names {l1_iq* l1_valid}] \
-  -region bottom:[expr {$left + $deep_width + $halo}]-[expr {$coef_x - $halo}]
-set_io_pin_constraint -pin_names [port_names {l2_iq* l2_valid}] \
-  -region bottom:[expr {$bias_x + $deep_width + $halo}]-[expr {$right - $deep_width - $halo}]
-set ring_low [expr {$bottom + double([$deep_ram getHeight]) / $dbu + $halo}]
-set ring_high [expr {$top - $wide_height - $halo}]
-set_io_pin_constraint -pin_names [port_names {ring_in_*}] -region left:$ring_low-$ring_high
-set_io_pin_constraint -pin_names [port_names {ring_out_*}] -region right:$ring_low-$ring_high
-place_pins -hor_layers M4 -ver_layers M5
+# Every signal pin stands where release 1.0 placed it, since the top is built around them. Clocks enter at
+# the middle of the north edge, the rest of the north side lies between the state macros, samples leave over
+# the L1 and L2 pin channels of the south edge, and the ring runs west to east.
+source flow/fcb_part/pins.tcl
 
 source flow/fcb_part/pdn.tcl
 

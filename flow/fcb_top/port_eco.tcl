@@ -20,11 +20,13 @@ set phase $::env(ECO_PHASE)
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_4_eco"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_5_port"}]
 
-# Margins over zero, in ps, on the flow's extraction. Sign-off, extracting again and choosing its reference
-# register itself, read epoch 11 ps shorter on each side than this extraction did, and scen_valid's hold at
-# FF 21 ps shorter.
-set hold_margin 25.0
-set setup_margin 15.0
+# Margins over zero, in ps, on the flow's extraction. Sign-off extracts again and chooses its reference
+# register itself, so it reads a port some ps apart from this session. On the layouts of release 1.2 it read
+# the setup of epoch and scen_valid 15 to 16 ps shorter and their hold at FF 8 ps or more longer than this
+# extraction (on those of 1.0, 11 ps shorter on both sides for epoch and 21 ps shorter hold for scen_valid).
+# The margins follow the layouts that are built now.
+set hold_margin 5.0
+set setup_margin 20.0
 set delay_cells {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 read_db $results/$from.odb
