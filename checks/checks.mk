@@ -281,7 +281,7 @@ check-pins:
 
 check-pins-fault:
 	mkdir -p $(CHECKS)/pins_fault
-	awk '/^  PIN epoch$$/ {moved = 1} moved && /RECT/ && !done {$$2 = $$2 + 0.144; $$4 = $$4 + 0.144; done = 1} 1' \
+	awk '/^  PIN epoch$$/ {moved = 1} moved && /^ *RECT / && !done {$$2 = $$2 + 0.144; $$4 = $$4 + 0.144; done = 1} 1' \
 		$(PART_LEF) > $(CHECKS)/pins_fault/fcb_part.lef
 	! python3 scripts/checks/lef_pins.py $(CHECKS)/pins_fault/fcb_part.lef --macro fcb_part --against $(PINS_EXPECTED)
 
