@@ -165,13 +165,15 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call stamped,flow/eco.tcl)
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(call stamped,flow/eco.tcl)
 	MODE=scan_shift ECO_FROM=5_3_eco ECO_TO=5_4_eco $(call layout,fcb_top,flow/eco.tcl,$(TOP)/5_4_eco.log)
 
-# input port ECO: each corner measured in a session of its own, then the chosen swaps made and routed
+# input port ECO: each corner extracted and timed by OpenROAD in a session of its own, as sign-off does,
+# then the chosen swaps made and routed
 eco-port-fcb_top: $(TOP)/5_5_port.odb
-$(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl)
+$(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl flow/fcb_top/port_steps.tcl flow/fcb_top/port_measure.tcl)
 	for corner in ss tt ff; do \
-		ECO_PHASE=measure CORNERS=$$corner $(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port_measure_$$corner.log) || exit 1; \
+		CORNERS=$$corner openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/fcb_top/port_measure.tcl \
+			> $(TOP)/5_5_port_measure_$$corner.log 2>&1 || { tail -n 20 $(TOP)/5_5_port_measure_$$corner.log; exit 1; }; \
 	done
-	ECO_PHASE=apply $(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port.log)
+	$(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port.log)
 
 final-fcb_top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/5_5_port.odb $(call stamped,flow/final.tcl)

@@ -10,136 +10,26 @@
 # and then HB4xp67.
 #
 # A port is timed against a reference register chosen at each corner, and several corners in one session
-# mix their latencies, so each corner is measured in a session of its own (ECO_PHASE=measure, CORNERS=one
-# corner), on the parasitics extracted there. Cell swaps keep the wires, so every step is measured on the
-# same parasitics. The apply session (ECO_PHASE=apply) reads the three tables, makes the chosen swaps,
-# legalises and routes the nets whose cells changed or moved.
+# mix their latencies, so each corner is measured in a session of its own (CORNERS=one
+# corner) in OpenROAD, which extracts the wires and times every step as sign-off does (port_measure.tcl).
+# Cell swaps keep the wires, so every step is measured on the same parasitics. This session reads the three
+# tables, makes the chosen swaps, legalises and routes the nets whose cells changed or moved.
 
 source flow/fcb_top/setup.tcl
-set phase $::env(ECO_PHASE)
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_4_eco"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_5_port"}]
 
-# Margins over zero, in ps, on the flow's extraction. Sign-off extracts again and chooses its reference
-# register itself, so it reads a port some ps apart from this session. On the layouts of release 1.2 it read
-# the setup of epoch and scen_valid 15 to 16 ps shorter and their hold at FF 8 ps or more longer than this
-# extraction (on those of 1.0, 11 ps shorter on both sides for epoch and 21 ps shorter hold for scen_valid).
-# The margins follow the layouts that are built now.
+# margins over zero, in ps
 set hold_margin 5.0
-set setup_margin 20.0
-set delay_cells {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set setup_margin 5.0
 
 read_db $results/$from.odb
 set ::clock_tree_built 1
 read_sdc constraints/fcb_top/func.sdc
 set_propagated_clock [all_clocks]
 
-proc slvt_name {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t_SL} name
-  return $name
-}
+source flow/fcb_top/port_steps.tcl
 
-# cells of the worst path from a port, in path order, without its endpoint register
-proc path_cells {port} {
-  set path [find_timing_paths -path_delay min -from [get_ports $port] -endpoint_path_count 1]
-  set end [get_full_name [get_property [get_property $path endpoint] instance]]
-  set cells {}
-  foreach point [get_property $path points] {
-    set inst [get_property [get_property $point pin] instance]
-    if {$inst eq "" || [get_full_name $inst] eq "" || [get_full_name $inst] eq $end} {
-      continue
-    }
-    if {[lsearch -exact $cells [get_full_name $inst]] < 0} {
-      lappend cells [get_full_name $inst]
-    }
-  }
-  return $cells
-}
-
-proc port_slack {port side} {
-  set path [find_timing_paths -path_delay $side -from [get_ports $port] -endpoint_path_count 1]
-  if {$path eq ""} {
-    return ""
-  }
-  return [get_property $path slack]
-}
-
-# hold buffers of the path, in the top or inside a unit
-proc is_hold {name} {
-  return [string match hold* [lindex [split $name /] end]]
-}
-
-proc hold_buffers {cells} {
-  set count 0
-  foreach name $cells {
-    incr count [is_hold $name]
-  }
-  return $count
-}
-
-proc last_step {cells} {
-  return [expr {[llength $::delay_cells] * [hold_buffers $cells]}]
-}
-
-# the swaps of step k: every path cell to SLVT, and k single moves of a hold buffer one delay cell up,
-# taking the buffers in path order, round after round
-proc step_masters {cells k} {
-  set count [hold_buffers $cells]
-  set masters {}
-  set seen 0
-  foreach name $cells {
-    set master [slvt_name [get_property [get_cells $name] ref_name]]
-    if {[is_hold $name]} {
-      set moves [expr {$count == 0 ? 0 : $k / $count + ($seen < $k % $count ? 1 : 0)}]
-      if {$moves > 0} {
-        set master [lindex $::delay_cells [expr {$moves - 1}]]
-      }
-      incr seen
-    }
-    lappend masters $name $master
-  }
-  return $masters
-}
-
-set ports {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {[string match scen_* $name] || $name eq "epoch"} {
-    lappend ports $name
-  }
-}
-
-if {$phase eq "measure"} {
-  set corner [lindex $corners 0]
-  set side [expr {$corner eq "ss" ? "max" : "min"}]
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/${to}_$corner.spef
-  read_spef $results/${to}_$corner.spef
-  set table [open $results/${to}_$corner.txt w]
-  foreach port $ports {
-    set cells [path_cells $port]
-    set original {}
-    foreach name $cells {
-      lappend original $name [get_property [get_cells $name] ref_name]
-    }
-    puts $table "$port cells [join $cells { }]"
-    puts $table [format "%s base %.1f" $port [port_slack $port $side]]
-    for {set k 0} {$k <= [last_step $cells]} {incr k} {
-      foreach {name master} [step_masters $cells $k] {
-        replace_cell [get_cells $name] $master
-      }
-      puts $table [format "%s step %d %.1f" $port $k [port_slack $port $side]]
-    }
-    foreach {name master} $original {
-      replace_cell [get_cells $name] $master
-    }
-  }
-  close $table
-  exit 0
-}
-
-# apply
 # A port is changed only where its base hold at TT or FF is short of the margin; it takes the first step at
 # which all three corners have their margins, or else the step with the largest least margin, unless the
 # path as it stands has a larger one.
