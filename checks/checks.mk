@@ -22,12 +22,12 @@ TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
 	check-arrival check-floorplan check-targets check-faults check-scan-fault check-xprop-fault \
 	check-mbist-fault check-targets-fault
 
-checks: check-scan check-xprop check-mbist check-targets check-bumps check-pins check-macro-clock
+checks: check-scan check-xprop check-mbist check-targets check-bumps check-pins check-macro-clock check-edges
 check-scan: check-scan-part check-scan-top
 check-xprop: check-xprop-rtl-part check-xprop-rtl-top check-xprop-synth-part check-xprop-synth-top \
 	check-xprop-netlist-part check-xprop-netlist-top
 check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault \
-	check-pins-fault
+	check-pins-fault check-edges-fault
 
 # cell models
 # Zero-delay models written from the slow-corner Liberty of the three thresholds. Flops and latches update
@@ -292,3 +292,5 @@ check-macro-clock:
 	mkdir -p $(CHECKS)
 	REPORT=$(CHECKS)/macro_clock.rpt $(call layout,fcb_part,flow/checks/macro_clock.tcl,$(CHECKS)/macro_clock.log)
 	cat $(CHECKS)/macro_clock.rpt
+
+include checks/edges.mk
