@@ -60,10 +60,28 @@ Clock trees
 -----------
 
 In a partition the ``clk`` pin lies at the middle of the north edge. The tree is built on M4 to M6 from
-BUFx12f, BUFx8 and BUFx6f buffers with a 30 ps skew bound. The SRAM clock pins are taken off the net before
-the tree is built. Afterwards each is joined to the nearest leaf of the register tree through a BUFx6f of
-its own, so that the macros are clocked with the flops that read them and the macro's pin load does not
-slow the edge at the read data registers on that leaf. ``ring_clk`` has a lighter tree of its own.
+BUFx12f, BUFx8 and BUFx6f buffers with a 30 ps skew bound. ``ring_clk`` has a lighter tree of its own.
+
+Each SRAM clock pin is driven by its wrapper's clock gate ``u_ram_gate`` through a BUFx6f placed beside the
+pin. An ICGx1 driving the 25 fF pin alone would give an edge of about 200 ps at TT. The gates are taken off
+the net while the tree is built, so that they get no branch of their own. Release 1.1 joined each SRAM clock
+pin to the nearest leaf of the register tree through its BUFx6f, and that arrival is the macro's target,
+because the hold windows at its 900 inputs were closed against it. The gate adds 38 to 61 ps at SS and 18 to
+28 ps at FF over the leaf buffer it replaces, so after the tree a scripted step measures the target of each
+macro at SS and FF and hangs the gate on the latest net up the leaf's branch that still reaches the pin no
+later than the target at SS. Delay buffers ahead of the gate then close the rest where they bring both
+corners nearer (``4_cts_macro_clock.rpt``). The read data registers sit behind their own gate
+``u_rd_gate`` and get a branch of the tree like every other gated group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock
+     - Structure
+   * - 1.0 and 1.1
+     - leaf net, BUFx6f, macro pin
+   * - 1.2
+     - earlier tree net, delay buffers where needed, ``u_ram_gate`` (ICGx1), BUFx6f, macro pin
 
 .. list-table::
    :header-rows: 1

@@ -984,9 +984,30 @@ Memory wrappers
 Each macro stands behind ``mem_64x256`` or ``mem_256x64``. The collar is one 2:1 mux on ``ce``, ``we``,
 ``addr`` and ``wd``, selected by ``bist_active`` (1 selects MBIST). ``rd_out`` drives only the D pins
 of the read register, whose output ``rd_q`` goes to the functional users and to the MBIST compare.
-Data of a read issued in cycle t is in ``rd_q`` in cycle t+2. ``rd_q`` is defined only in that cycle
-for a read: the simulation models keep ``rd_out`` unchanged after a write or an idle cycle, but no unit
-relies on it. The models write the whole word, where the stock 256x64 model ORs new data into the old.
+Data of a read issued in cycle t is in ``rd_q`` in cycle t+2. The models write the whole word, where the
+stock 256x64 model ORs new data into the old.
+
+Both clocks of a wrapper are gated from release 1.2 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Clocks
+   * - ``u_ram_gate``
+     - ``ram_ce``, the chip enable after the collar
+     - the macro, which sees a rising edge only in a cycle in which it is selected
+   * - ``u_rd_gate``
+     - ``rd_sel_q``, which registers ``ram_ce & ~ram_we``
+     - ``rd_q``, which loads only in the cycle after a read (t+1 for a read issued in t)
+
+Between reads ``rd_q`` holds the word of the last read. The macro's ``rd_out`` changes only at a read, so
+``rd_q`` holds in every cycle what it held in release 1.1, and no unit sees a difference. ``ram_ce`` comes
+from registers through the collar, and the gate's latch holds it through the high phase, so a change of
+``bist_active`` gives no glitch at the macro. ``rd_sel_q`` has no reset and is defined one cycle after
+``ram_ce`` is, which the reset holds low. Both gates have ``test_mode`` on their test input, so scan and
+``test_mode`` clock the macro and ``rd_q`` in every cycle.
 
 ``clock_gate`` instantiates the kit's ``ICGx1_ASAP7_75t_R``, with ``test_mode`` on its scan enable so
 that ``test_mode`` opens every gate. ``sync_2ff`` is two plain flip-flops, ``stage1_q`` and

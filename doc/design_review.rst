@@ -4,7 +4,8 @@ Design review
 The plan was read by reviewers who had only the requirements and the plan, and who worked concrete
 cases through it. A second reading added cases D11 to D16. Release 1.1 adds the lost flag of the ring
 nodes: D17 is the case that asked for it, and D18 to D24 come from the same kind of reading of the 1.1
-specification, worked cycle by cycle against the node's handshake. Each row gives the failing case, its
+specification, worked cycle by cycle against the node's handshake. Release 1.2 gates the SRAM clocks and
+read registers, and D25 to D27 come from a reading of its plan against the SRAM views. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers it.
 
 .. list-table::
@@ -200,3 +201,32 @@ severity, the fix now in the specification and the test or run that covers it.
      - low
      - The three documents give 1.1 and say in one place what 1.0 did.
      - Specification only
+   * - D25
+     - A clock gate whose enable is tied high passes every check. The ``u_nav`` and ``u_bias`` gates left
+       open give about 29.1 mW a partition and 237 mW at the top, the function is unchanged, so the
+       benches pass, and a mutant of such an enable counts as equivalent.
+     - serious
+     - Power goals derived from the schedules with a small margin (a partition at most 26 mW, the top at
+       most 213 mW), and a check of the project's own that compares, over the workload, each macro's
+       clock edges with its selected cycles and each read register's clock edges with its read cycles,
+       and fails on any difference.
+     - Edge count check in ``make signoff``, seen failing on a netlist with one enable tied high and one
+       with an enable a cycle late; the power goals of both levels
+   * - D26
+     - The recoverable SRAM clock energy was counted as all 19.0 mW of the seven macros' clock energy,
+       but 1.36 selected cycles a clock keep about 3.7 mW of it.
+     - minor
+     - About 15.3 mW a partition and 122 mW at the top can be recovered, and gating alone gives about
+       25.1 mW a partition.
+     - Power of both levels and each macro's power from sign-off's instance report (run record of
+       release 1.2)
+   * - D27
+     - With the gate in the macro pin's place, an ICGx1 driving the 25 fF pin gives about 200 ps of clock
+       edge at TT and arrives 71 to 73 ps late at FF. With the buffer kept after the gate, the gate still
+       adds 18 to 28 ps at FF, which each of the 900 macro inputs loses from its 50 ps hold.
+     - serious
+     - The BUFx6f stays after the gate and drives the pin. The gate hangs on a tree net that arrives
+       earlier than a leaf by the gate's delay, and a step after the tree sets each macro's clock pin
+       near its 1.1 arrival at SS and FF.
+     - Run record of release 1.2 with each macro's clock arrival at SS and FF against 1.1, the buffers in
+       front of the macros and the enable setup at each gate; clock edges in sign-off's electrical check

@@ -156,7 +156,9 @@ Every macro stands behind a wrapper (``mem_64x256``, ``mem_256x64``) that holds 
 2:1 mux on address, write data, write enable and chip enable, selected by ``bist_active``. Nothing lies
 between ``rd_out`` and the first register, a plain flip-flop whose D pin is ``rd_out``. BIST compares
 that register's output a cycle later. The macros have no write mask, so a lane update is a
-read-modify-write.
+read-modify-write. From release 1.2 on, the wrapper gates the macro's clock with the chip enable after
+the collar and loads the read register only in the cycle after a read (*Partition control*, Memory
+wrappers).
 
 A band unit uses a shared macro at most once in any four cycles. Each window of four cycles then
 leaves at least two cycles in which neither band uses the macro, and a scenario update takes the first
@@ -280,6 +282,23 @@ layers: with M8 made ideal the estimate falls to 1.13%, with M9 to 1.30% and wit
 M7 straps at twice the density would gain only 0.09%, so M7 keeps its pitch and its tracks for the top's
 vertical signals. The partition's own drop, 0.71% in run 009, adds to the top's, about 2.6% of the rail
 in all against the 3% of the requirement.
+
+Power of the SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM view charges 1.345 pJ on every rising and every falling clock edge, whether the macro is selected
+or not, so an ungated macro costs 2.71 mW of clock energy at 1.008 GHz, on top of its 0.13 mW of leakage and
+the 1.5 mW that sign-off counts for an active SRAM. Release 1.1 clocked all seven macros in every cycle,
+19.0 mW a partition. The schedules select them on about 1.36 cycles a clock summed over the seven (the bias
+macro's five accesses for each of 14 slots a block included), so about 3.7 mW of that falls in selected
+cycles and 15.3 mW a partition, 122 mW at the top, can be recovered by gating each macro's clock with its
+chip enable. With the logic as in 1.1 (10.0 mW) this gives about 25.1 mW a partition. The read registers
+behind the macros (832 flops a partition) were also loaded in every cycle, at about 1.2 uW a flop, so
+gating them with the registered read select takes about 1 mW more off the logic. The goals of release 1.2
+at TT on the workload are a partition at most 26 mW, its power outside the SRAMs at least 10% below 1.1's
+9.990 mW, and the top at most 213 mW (eight partitions at 26 mW and the top's own 4 mW). The SRAM part of
+the saving rests on the abstract view, which charges a deselected edge like an access, and a compiled SRAM
+spends less on one, so that part is an estimate.
 
 Cell budget
 -----------

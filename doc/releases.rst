@@ -1,0 +1,149 @@
+Releases
+========
+
+Each release is a commit of this repository, and ``make release`` on that commit rebuilds and judges it.
+Release 1.2 is described in the README, and the releases before it below. From release 1.2 on, the change of
+release 1.1 is part of ``rtl/`` and ``tb/``, and the ECO files that this section names for 1.1 exist only
+at commit ``23fa772`` and before.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``23fa772``. ``make release`` on it ended in
+
+::
+
+   SIGNOFF PASS fcb_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+(run 022, ``runs/022-release-1.1.rst``). It changes the register ring only. In 1.0, a write or read whose
+header reached a node in the few ring cycles before the node saw its ``clk`` side enter reset left with
+clean flags and was not performed, and neither the host nor the master could tell. In 1.1 every node,
+the master's node 8 included, keeps a sticky lost flag in its ring domain. The flag is set when such a
+request is absorbed by the ``clk`` side in reset or dropped before launch, and by every ring reset. A status
+frame (command 0, which passed unchanged in 1.0) returns it in the header's error bit and clears it. The
+interface specification (Register ring) gives the outcome of every header cycle from f-4 to g+2 and of a
+ring reset between header and launch, and the integration notes say how the host reads the flags after
+each reset. The design review table gains D17 to D24.
+
+The change was made as an ECO, as the requirements set out for one. The 1.0 RTL, benches and flow
+scripts are unchanged, and ``make gds`` still builds the 1.0 databases. The RTL and bench changes are
+``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-src`` applies to copies in ``build/eco/src/``. The ECO
+stage (``flow/functional_eco.tcl``, with a file for each level) starts from each level's routed 1.0
+database, adds only the logic that differs between the 1.0 and patched netlists, reads every other signal
+from gates that 1.0 already has, places the new cells with every 1.0 cell locked (the top's new cells
+5 um clear of the ``epoch`` and ``scen_*`` port registers), puts the new flop into chain 57 of its level, and
+reroutes only the nets whose pins changed. Each level has its own sign-off configuration
+(``signoff/fcb_part_eco.toml``, ``signoff/fcb_top_eco.toml``) with the same locked limits, a ``[frozen]`` table
+against the 1.0 database and goals that bound the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fcb_part`` 1.0
+     - ``fcb_part`` 1.1
+     - ``fcb_top`` 1.0
+     - ``fcb_top`` 1.1
+   * - cells added, removed, moved
+     -  
+     - 13, 1, 0
+     -  
+     - 15, 3, 0
+   * - nets rerouted
+     -  
+     - 43
+     -  
+     - 45
+   * - setup at SS
+     - +35.42 ps
+     - +35.42 ps
+     - +2.35 ps (``epoch``)
+     - +5.58 ps (``epoch``)
+   * - hold at FF
+     - +18.76 ps
+     - +16.20 ps
+     - +1.68 ps (``scen_valid``)
+     - +3.04 ps (``scen_valid``)
+   * - static drop
+     - 0.707%
+     - 0.707%
+     - 1.923%
+     - 1.923%
+   * - power at TT
+     - 40.414 mW
+     - 40.414 mW
+     - 327.48 mW
+     - 327.48 mW
+   * - coverage, lines and branches
+     - 100 / 99.7%
+     - 100 / 99.72%
+     - 99.6 / 99.3%
+     - 99.61 / 99.30%
+   * - mutants, all and control
+     - 26/30, 19/20
+     - 26/30, 19/20
+     - 27/30, 16/20
+     - 27/30, 16/20
+
+The 1.0 figures are from run 017, the 1.1 figures from run 021 (``runs/021-make-signoff-1.1.rst``). Ports,
+pins, pin order, outline, placement and clock tree of both levels passed the frozen check against the
+1.0 databases, whose ``except`` lists exactly the removed cells and the new flop of each level. The new
+flop of each level joined chain 57 (70 flops in a partition, 89 at the top). The partition's worst hold
+is now the new scan path into the lost flag. The top's port windows widened, because the rerouted nets
+moved the top's mean ``clk`` arrival 5.3 ps later at SS through coupling. Each 1.1 netlist is proved equal
+to its patched synthesized netlist by the equivalence checker. Flat timing of both 1.1 levels reads setup
++11.4 ps (SS) and hold +11.4 ps (TT), and the own checks (scan shift, four-state, MBIST, targets) pass.
+
+The new bench runs ``lost`` sweep a write and a read over the header cycles f-5 to g+2 at several phases of
+the ``clk`` reset register's fall, at the partition's node and at nodes 8, 2, 5 and 7 of the top, and
+check that the flag is set exactly when the request was not performed. The existing runs read every flag
+after power-up and after each reset. Sixteen bad copies of the 1.1 node each fail at least one run under
+Verilator (``tests/faults/eco/run.sh``), and the 1.1 partition netlist is shown not equivalent to the 1.0
+synthesized netlist (``make eco-equiv-fault``).
+
+To build release 1.0, check out commit ``dbd7e5a`` and run ``make release`` there. To build release 1.1, run
+``make release`` on commit ``23fa772`` or later: it rebuilds the 1.0 databases, applies both ECOs and judges
+them.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``dbd7e5a``. ``make release`` on a fresh clone of it ran ``signoff run --release`` (sign-off
+1.6d) on the partition and then on the top:
+
+::
+
+   SIGNOFF PASS fcb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its layouts are those of run 015, rebuilt from the same flow inputs, and the three bench tests added after
+that run change only ``tb/``. The record is ``runs/017-release.rst``. The own checks on the routed netlists
+(scan shift at both levels, MBIST, targets, flat timing) passed on the same build, and ``make handoff`` wrote
+the hand-off views from it (run 018). Commits after the release change documents and add one top bench
+check, that the port data hold between strobes (run 019, not judged by a release run); the design builds
+from ``dbd7e5a`` with ``make gds``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``50994a8``: ``rtl/`` as of that commit is the design that runs 009 to 015 built and
+judged. The die outlines at freeze, from 53% partition utilization, are goals of the locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+   * - ``fcb_part``
+     - 168.048 x 168.480 um
+     - 163.7 x 164.2 um
+   * - ``fcb_top``
+     - 1,490.832 x 213.840 um
+     - 1,486.5 x 209.5 um
+
+After freeze, an RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes
+the RTL only through ``eco/rtl.patch``, for the lost requests that the interface specification's Register
+ring table gives and design review row D17 records.
+
