@@ -83,41 +83,51 @@ check-scan-top: check-scan-part
 # four-state runs
 # $(call xprop,WIDTH,DEFINES,FILES,OUT): reset, clearing pass, an epoch and the first samples, with every
 # control output known from the fortieth cycle of reset on.
+# The SRAM clocks and gate enables that it also watches are listed from the design by
+# $(call xprop_watch,TOP,COUNT,NETLISTS or --rtl,OUT).
 xprop = mkdir -p $(dir $(4)) && rm -f $(4).log && \
-	printf '%s\n' -DSCAN_CHAINS=$(1) $(2) $(MODEL_PATHS) $(3) tests/netlist/xprop_tb.sv > $(4).f && \
+	printf '%s\n' -DSCAN_CHAINS=$(1) $(2) $(MODEL_PATHS) $(3) $(4)_watch.sv tests/netlist/xprop_tb.sv > $(4).f && \
 	$(call check_sim,$(4).f,xprop_tb,$(4).log)
+xprop_watch = mkdir -p $(dir $(4)) && python3 scripts/checks/edges.py watch $(3) --top $(1) --count $(2) \
+	--models $(MODEL_PATHS) --sram $(SRAM_MODELS) --out $(4)_watch.sv
 
 check-xprop-rtl-part: $(CELL_MODELS)
+	$(call xprop_watch,fcb_part,7,--rtl,$(CHECKS)/fcb_part/xprop_rtl)
 	$(call xprop,$(call rtl_scan_width),,$(call rtl_files,$(PART_DESIGN)),$(CHECKS)/fcb_part/xprop_rtl) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_part/xprop_rtl.log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_part/xprop_rtl.log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_part/xprop_rtl.log
 
 check-xprop-rtl-top: $(CELL_MODELS)
+	$(call xprop_watch,fcb_top,56,--rtl,$(CHECKS)/fcb_top/xprop_rtl)
 	$(call xprop,$(call rtl_scan_width),-DTOP_LEVEL,$(call rtl_files,$(TOP_DESIGN)),$(CHECKS)/fcb_top/xprop_rtl) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_top/xprop_rtl.log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_top/xprop_rtl.log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_top/xprop_rtl.log
 
 check-xprop-synth-part: $(CELL_MODELS)
+	$(call xprop_watch,fcb_part,7,$(PART_SYNTH),$(CHECKS)/fcb_part/xprop_synth)
 	$(call xprop,$(call scan_width,$(PART_SYNTH)),,$(PART_SYNTH),$(CHECKS)/fcb_part/xprop_synth) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_part/xprop_synth.log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_part/xprop_synth.log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_part/xprop_synth.log
 
 check-xprop-synth-top: $(CELL_MODELS)
+	$(call xprop_watch,fcb_top,56,$(PART_SYNTH) $(TOP_SYNTH),$(CHECKS)/fcb_top/xprop_synth)
 	$(call xprop,$(call scan_width,$(TOP_SYNTH)),-DTOP_LEVEL,$(PART_SYNTH) $(TOP_SYNTH),$(CHECKS)/fcb_top/xprop_synth) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_top/xprop_synth.log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_top/xprop_synth.log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_top/xprop_synth.log
 
 check-xprop-netlist-part: $(CELL_MODELS)
+	$(call xprop_watch,fcb_part,7,$(PART_NETLIST),$(CHECKS)/fcb_part/xprop_$(CHECK_STAGE))
 	$(call xprop,$(call scan_width,$(PART_NETLIST)),,$(PART_NETLIST),$(CHECKS)/fcb_part/xprop_$(CHECK_STAGE)) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_part/xprop_$(CHECK_STAGE).log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_part/xprop_$(CHECK_STAGE).log,XPROP PASS)
 	@grep '^xprop:' $(CHECKS)/fcb_part/xprop_$(CHECK_STAGE).log
 
 check-xprop-netlist-top: $(CELL_MODELS)
+	$(call xprop_watch,fcb_top,56,$(PART_NETLIST) $(TOP_NETLIST),$(CHECKS)/fcb_top/xprop_$(CHECK_STAGE))
 	$(call xprop,$(call scan_width,$(TOP_NETLIST)),-DTOP_LEVEL,$(PART_NETLIST) $(TOP_NETLIST),$(CHECKS)/fcb_top/xprop_$(CHECK_STAGE)) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_top/xprop_$(CHECK_STAGE).log; exit 1; }
 	@$(call passed,$(CHECKS)/fcb_top/xprop_$(CHECK_STAGE).log,XPROP PASS)
@@ -183,9 +193,16 @@ check-xprop-fault: $(CELL_MODELS)
 	mkdir -p $(FAULTS)/xprop
 	python3 scripts/checks/faults.py $(PART_NETLIST) $(FAULTS)/xprop/netlist.v --models $(MODEL_PATHS) \
 		--driver-of l1_valid --pin D --value open
+	$(call xprop_watch,fcb_part,7,$(FAULTS)/xprop/netlist.v,$(FAULTS)/xprop/xprop)
 	! ( $(call xprop,$(call scan_width,$(PART_NETLIST)),,$(FAULTS)/xprop/netlist.v,$(FAULTS)/xprop/xprop) )
 	grep 'unknown control output' $(FAULTS)/xprop/xprop.log
 	grep -q 'XPROP FAIL' $(FAULTS)/xprop/xprop.log
+	python3 scripts/checks/faults.py $(PART_NETLIST) $(FAULTS)/xprop/enable.v --models $(MODEL_PATHS) \
+		--instance 'u_coef/rd_sel_q$$_DFF_P_' --pin D --value open
+	$(call xprop_watch,fcb_part,7,$(FAULTS)/xprop/enable.v,$(FAULTS)/xprop/enable)
+	! ( $(call xprop,$(call scan_width,$(PART_NETLIST)),,$(FAULTS)/xprop/enable.v,$(FAULTS)/xprop/enable) )
+	grep 'unknown SRAM clock or gate enable' $(FAULTS)/xprop/enable.log
+	grep -q 'XPROP FAIL' $(FAULTS)/xprop/enable.log
 
 # bit 17 of word 0x5a of every 256x64 macro is stuck at 1
 check-mbist-fault: $(CELL_MODELS)

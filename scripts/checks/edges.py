@@ -602,6 +602,38 @@ def command_report(options):
     print("EDGES PASS")
 
 
+# watch list of the four-state run
+
+def command_watch(options):
+    references = []
+    if options.rtl:
+        with open("rtl/fcb_part.sv") as handle:
+            memories = re.findall(r"^\s*mem_(?:64x256|256x64)\s+(\w+)\s*\(", handle.read(), re.M)
+        paths = [[]]
+        if options.top == "fcb_top":
+            with open("rtl/fcb_top.sv") as handle:
+                paths = [[name] for name in re.findall(r"^\s*fcb_part\s+(?:#\(.*?\)\s*)?(\w+)\s*\(", handle.read(), re.M)]
+        for path in paths:
+            for memory in memories:
+                base = ".".join(["xprop_tb", "dut"] + path + [memory])
+                references += [f"{base}.u_ram.clk", f"{base}.u_ram_gate.u_icg.ENA", f"{base}.u_rd_gate.u_icg.ENA"]
+    else:
+        modules, directions, macro_cells = read_design(options.netlists, options.models, options.sram, options.top)
+        for macro in find_macros(modules, directions, macro_cells, options.top):
+            path = ["xprop_tb", "dut"] + [verilog_name(part) for part in macro["path"]]
+            references += [".".join(path + [verilog_name(macro["instance"]), "clk"]),
+                           ".".join(path + [verilog_name(macro["ram_gate"]), "ENA"]),
+                           ".".join(path + [verilog_name(macro["rd_gate"]), "ENA"])]
+    if len(references) != 3 * options.count:
+        raise CheckError(f"{len(references) // 3} macros found, {options.count} expected")
+    lines = ["module xprop_watch (", "  output logic unknown", ");", "",
+             f"  wire [{len(references) - 1}:0] watched = {{", ",\n".join(f"    {name}" for name in references),
+             "  };", "", "  assign unknown = $isunknown(watched);", "", "endmodule", ""]
+    with open(options.out, "w") as out:
+        out.write("\n".join(lines))
+    print(f"edges: {len(references)} macro clocks and gate enables watched in {options.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -632,9 +664,19 @@ def main():
     report.add_argument("--log", required=True)
     report.add_argument("--count", type=int)
 
+    watch = commands.add_parser("watch", help="write the four-state run's list of macro clocks and gate enables")
+    watch.add_argument("netlists", nargs="*")
+    watch.add_argument("--top", required=True)
+    watch.add_argument("--rtl", action="store_true")
+    watch.add_argument("--models", nargs="+", default=[])
+    watch.add_argument("--sram", nargs="+", default=[])
+    watch.add_argument("--count", type=int, required=True)
+    watch.add_argument("--out", required=True)
+
     options = parser.parse_args()
     try:
-        {"monitor": command_monitor, "fault": command_fault, "report": command_report}[options.command](options)
+        {"monitor": command_monitor, "fault": command_fault, "report": command_report,
+         "watch": command_watch}[options.command](options)
     except (CheckError, NetlistError, OSError, KeyError, ValueError) as error:
         print(f"FAIL  {error}")
         sys.exit(1)

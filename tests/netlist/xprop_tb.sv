@@ -95,7 +95,12 @@ module xprop_tb;
   string control_names = "bist_done, bist_fail";
 `endif
 
+  // SRAM clocks and the enables of their gates, listed from the design under test
+  logic watch_unknown;
+  xprop_watch u_watch (.unknown (watch_unknown));
+
   int cycle = 0;
+  int watch_cycles = 0;
   int unknown_cycles = 0;
   int first_unknown = -1;
   int valid_pulses = 0;
@@ -116,6 +121,12 @@ module xprop_tb;
         unknown_cycles++;
       end
       valid_pulses += $countones(valids);
+      if (watch_unknown) begin
+        if (watch_cycles == 0) begin
+          $display("unknown SRAM clock or gate enable in cycle %0d", cycle);
+        end
+        watch_cycles++;
+      end
     end
   end
 
@@ -149,9 +160,9 @@ module xprop_tb;
     wait (cycle >= RESET_CYCLES + RUN_CYCLES);
     @(negedge clk);
 
-    $display("xprop: %0d cycles checked, %0d valid pulses, %0d cycles with an unknown control output, %0d ring cycles with an unknown frame flag",
-             cycle - SETTLE_CYCLES, valid_pulses, unknown_cycles, ring_unknown);
-    if (unknown_cycles != 0 || ring_unknown != 0 || valid_pulses == 0) begin
+    $display("xprop: %0d cycles checked, %0d valid pulses, %0d cycles with an unknown control output, %0d ring cycles with an unknown frame flag, %0d cycles with an unknown SRAM clock or gate enable",
+             cycle - SETTLE_CYCLES, valid_pulses, unknown_cycles, ring_unknown, watch_cycles);
+    if (unknown_cycles != 0 || ring_unknown != 0 || watch_cycles != 0 || valid_pulses == 0) begin
       $error("XPROP FAIL");
     end else begin
       $display("XPROP PASS");
