@@ -20,8 +20,8 @@ set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_4_eco"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_5_port"}]
 
 # margins over zero, in ps
-set hold_margin 5.0
-set setup_margin 5.0
+set hold_margin 10.0
+set setup_margin 10.0
 
 read_db $results/$from.odb
 set ::clock_tree_built 1

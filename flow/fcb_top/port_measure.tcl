@@ -22,6 +22,14 @@ foreach macro {fakeram7_64x256 fakeram_256x64} {
 read_liberty $part_views/fcb_part_$corner.lib
 read_def $results/$from.def
 
+# The tree builder escapes the slashes of names under a kept module, and parasitics match one form only.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+  }
+}
+
 # wires
 # The layout tool's extraction read the port paths up to 17 ps apart from sign-off's, so the wires are
 # extracted here by OpenROAD, with the platform's via resistances (setRC.tcl, in ohm; V9 takes V8's figure,
@@ -32,10 +40,13 @@ foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The flat names hold "/", so the SPEF is read with "|" as its divider and every name whole.
+write_spef $results/${to}_$corner.raw
 set spef $results/${to}_$corner.spef
-write_spef $spef
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+exec sed {s/^\*DIVIDER \/$/*DIVIDER |/} $results/${to}_$corner.raw > $spef
+sta::set_path_divider |
 read_spef $spef
+sta::set_path_divider /
 
 set ::clock_tree_built 1
 read_sdc constraints/fcb_top/func.sdc
