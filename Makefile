@@ -22,14 +22,17 @@ bench: | $(BUILD)
 	signoff run signoff/fcb_part.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_part
 	signoff run signoff/fcb_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_top
 
-# every level from synthesis to GDS, the sign-off command on each level, partition first, then the
-# project's own checks on the final netlists and the flat timing of both levels
+# every level from synthesis to GDS, the sign-off command on each level, partition first, and the
+# project's own checks on the final netlists with the flat timing of both levels. The own checks run beside
+# the top's sign-off on four of the cores, and their log follows its verdict.
 signoff: gds | $(BUILD)
 	status=0; \
 	signoff run signoff/fcb_part.toml --record --out $(BUILD)/signoff/fcb_part || status=1; \
-	signoff run signoff/fcb_top.toml --record --out $(BUILD)/signoff/fcb_top || status=1; \
-	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
-	$(MAKE) check-flat || status=1; \
+	( $(MAKE) checks CHECK_STAGE=6_final CHECK_THREADS=4 && $(MAKE) check-flat ) > $(BUILD)/own_checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/fcb_top.toml --record -j 11 --out $(BUILD)/signoff/fcb_top || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 # the release bars on both levels; the partition first, since the top reads the partition's power from its run
