@@ -98,12 +98,16 @@ one. The cause was found by timing the second layout's DEF in OpenROAD on two se
    sign-off's SPEF:          PORT ff epoch min -12.7  PORT ff scen_valid min 3.1
 
 The same timer on the same netlist read sign-off's figure exactly with sign-off's parasitics and 17 ps
-more with the layout tool's, so the difference is in the extraction, not in the reference register (the
-registers within 1.5 ps of the mean moved the port slack by less than 0.5 ps). The port ECO's measure
-sessions now run in OpenROAD, which extracts the 5_4_eco DEF with the platform's via resistances and times
-every step, one corner a session, as sign-off does, with 5 ps margins. On the third layout it chose step 11
-for ``epoch``, and the same measure of the final layout reads ``epoch`` setup +8.5 ps at SS and hold +2.8 ps
-at FF, ``scen_valid`` +24.5 and +7.1 ps.
+more with the layout tool's, so the port ECO's measure sessions were moved to OpenROAD, which extracts the
+5_4_eco DEF with the platform's via resistances and times every step, one corner a session, as sign-off does.
+That first version read its own SPEF with "/" as divider and left about 2,000 nets of kept-module names
+unannotated, and the figures it gave were wrong: on its layout (run 025) sign-off read ``epoch`` setup
+-32.9 ps at SS where it had read +8.5 ps. Reading the SPEF with "|" as divider and the escaped slashes of
+kept-module names made plain, the measure reproduced sign-off's -32.9 ps and its reference register exactly.
+With 10 ps margins the port ECO then chose step 8 for ``epoch`` and step 7 for ``scen_valid``, and the same
+measure of the final layout reads every input's setup at SS at +13.6 ps or more (``epoch``) and its hold at
++4.8 ps or more at FF (``scen_data[120]``) and +8.6 ps at TT (``scen_valid``). A 5 ps margin had left
+``scen_valid`` hold at +0.1 ps at FF after the apply session's reroute.
 
 Partition sign-off before the clean run
 ----------------------------------------

@@ -41,3 +41,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,both,signoff,all,5.6,0,3.0,,0,,,"make signoff of 1.1 on a clean clone of 6c9c22b, 91 min: SIGNOFF PASS fcb_part_eco (29) and fcb_top_eco (30); partition +35.4/+16.2 ps; own checks and proofs pass; flat +11.4/+11.4 ps"
 022,both,release,all,5.6,,3.0,,0,,,"make release of 1.1 on 23fa772 in the clone of run 021, 69 min: SIGNOFF PASS fcb_part_eco (30) and fcb_top_eco (31), record passing; figures equal run 021"
 023,both,hand-off,all,,,,,,,,"make handoff of 1.1 after run 022: views and reports in 161 s; scan table chain 57 at 70 and 89 flops; handoff-faults pass"
+024,both,layout,all,33.6,0,18.7,,,,,"1.2 development layouts: gated SRAM clocks and read registers, partition 23.75 mW (logic 8.76); outline and pins held to 1.1; SRAM clock step; top port ECO measured in OpenROAD after the layout tool's extraction read ports 17 ps apart from sign-off's"
+025,both,signoff,all,-32.9,,,,,,,"make signoff of 388eb5b on a clean clone: SIGNOFF PASS fcb_part (28; 23.772 mW, logic 8.782); top slack failed at epoch (-32.9 ps SS) since the port measure left 2,000 nets unannotated; stopped during the top's DRC"
