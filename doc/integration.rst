@@ -5,12 +5,12 @@ roatan-fcb is a strip of 1,490.832 x 213.840 um between the scenario processor o
 DAC serializers on its south edge. Scenario updates enter at the middle of the north edge, and each
 partition's two sample streams leave on the south edge below that partition. The clocks, resets, epoch,
 register ring and scan ports use the west edge. Both levels are signed off: one ``make signoff`` from a
-clean checkout (run 015) ended in SIGNOFF PASS for ``fcb_part`` and for ``fcb_top``. Ports, formats and registers are specified in *Interface specification*, and every figure below
+clean checkout (run 026, release 1.2) ended in SIGNOFF PASS for ``fcb_part`` and for ``fcb_top``. Ports, formats and registers are specified in *Interface specification*, and every figure below
 names the run that made it.
 
 .. figure:: images/fcb_top_routed.png
 
-   The routed top of run 015, west end on the left.
+   The routed top of run 026, west end on the left.
 
 Outline and pins
 ----------------
@@ -443,9 +443,9 @@ Power
 
 Power is given at TT (0.70 V, 25 C) with the activity of the ``workload`` test of each level's bench.
 That activity comes from a simulation without cell delays, so glitch power is left out. The top counts
-each partition at the 40.4 mW recorded in run 009. Each SRAM counts with its Liberty view's own power
-and the requirements' 1.5 mW on top, about 4.35 mW in all, so the power and drop figures are
-conservative against the requirements' 1.5 mW a macro.
+each partition at the power of the partition's own run. Each SRAM counts with its Liberty view's own power
+and the requirements' 1.5 mW on top. From release 1.2 on each SRAM is clocked only in the cycles in which
+it is selected, so its view's clock energy counts only on those edges.
 
 .. list-table::
    :header-rows: 1
@@ -455,14 +455,17 @@ conservative against the requirements' 1.5 mW a macro.
      - Of which
      - Run
    * - ``fcb_part``
-     - 40.4 mW
-     - 30.4 mW in the seven SRAMs: 4.35 mW a macro, the 1.5 mW that the requirements assume for an
-       active SRAM added to the 2.85 mW of internal power and leakage of its Liberty view
-     - 009
+     - 23.77 mW
+     - 14.99 mW in the seven SRAMs (10.5 mW of it the requirements' 1.5 mW a macro), 8.78 mW in the logic
+     - 026
    * - ``fcb_top``
-     - 327.5 mW
-     - 323.3 mW in the eight partitions, 4.2 mW in the top's own logic
-     - 015
+     - 194.65 mW
+     - 190.2 mW in the eight partitions, the rest in the top's own logic
+     - 026
+
+Release 1.1 drew 40.41 mW a partition and 327.48 mW at the top (run 021). The SRAM part of the saving rests
+on the abstract view, which charges a deselected clock edge like an access. A compiled SRAM spends less on
+a deselected edge, so its real saving is smaller, and the figures above are an estimate of that part.
 
 Supply
 ------
@@ -487,8 +490,9 @@ specification, Power).
      - about 468 mA a rail at TT, 42.5 mA a bump
 
 The top's grid has 2 um M8 and M9 straps, one of each rail every 6 um, and reaches the partitions' M6
-supply pins through M7 straps. Its static drop at TT is 1.92% on VDD and 1.91% on VSS in sign-off (run
-013), against the top's 2.2%, and a partition's own drop is 0.71% (run 009). A bump array of another
+supply pins through M7 straps. It was sized for release 1.1's 468 mA a rail, and with release 1.2's
+power its static drop at TT is 1.14% of a rail in sign-off (run 026), against the top's 2.2%, and a partition's own
+drop is 0.20% (run 026; 1.1: 1.92% and 0.71%). A bump array of another
 pitch, pad or place changes these figures, and the drop must then be analysed again
 (``make ir-estimate`` with the new points in ``scripts/power/bumps.py``).
 
@@ -507,11 +511,11 @@ estimates. Cycle counts, reset edges and register maps come from the RTL and do 
    * - timing of every path to or from a macro pin, in the partition (run 009) and through the partition's
        timing views at the top (run 015)
      - the typical Liberty view, used at SS and FF with a 10% derate
-   * - the SRAMs' 30.4 mW of each partition's 40.4 mW (run 009), so 243 mW of the top's 327.5 mW
-       (run 015)
-     - sign-off adds the requirements' 1.5 mW for each active SRAM to the 2.85 mW that the Liberty view
-       gives, so each of the seven carries about 4.35 mW. The drop figures are therefore conservative
-       against the requirements' 1.5 mW a macro.
+   * - the SRAMs' 14.99 mW of each partition's 23.77 mW (run 026), so about 120 mW of the top's power,
+       and the SRAM part of release 1.2's saving
+     - sign-off adds the requirements' 1.5 mW for each active SRAM to the view's own power, which charges
+       1.345 pJ on each clock edge the macro receives, selected or not (0.36 to 1.28 mW a macro with the
+       clock gated). The view charges a deselected edge like an access, so the saving is an estimate.
    * - the partition outline and so the strip
      - the LEF sizes of the macros, 6,623 um2 of a partition's core
    * - detection of a failing macro by MBIST

@@ -2,19 +2,20 @@ name,figure,value
 fcb_part,bench_l1_cycles_per_sample,56
 fcb_part,bench_l2_cycles_per_sample,72
 fcb_part,bench_mbist_cycles,5379
-fcb_part,cell_area_um2,8983.76
+fcb_part,cell_area_um2,8986.46
 fcb_part,core_area_um2,26877.6
 fcb_part,die_area_um2,28312.7
-fcb_part,excepted_endpoints,792
+fcb_part,excepted_endpoints,798
 fcb_part,exceptions,10
-fcb_part,hold_slack_ns,0.018763
+fcb_part,hold_slack_ns,0.018828
+fcb_part,logic_power_mw,8.78217
 fcb_part,max_delays_ns,0.992
 fcb_part,period_ns,0.992
-fcb_part,power_mw,40.4135
-fcb_part,setup_slack_ns,0.03542
-fcb_part,synth_cells,38823
-fcb_part,timed_endpoints,80409
-fcb_part,wire_length_um,312136
+fcb_part,power_mw,23.7718
+fcb_part,setup_slack_ns,0.031591
+fcb_part,synth_cells,39479
+fcb_part,timed_endpoints,80499
+fcb_part,wire_length_um,316404
 fcb_part_eco,bench_l1_cycles_per_sample,56
 fcb_part_eco,bench_l2_cycles_per_sample,72
 fcb_part_eco,bench_mbist_cycles,5379
@@ -34,19 +35,19 @@ fcb_part_eco,wire_length_um,312174
 fcb_top,bench_l1_cycles_per_sample,56
 fcb_top,bench_l2_cycles_per_sample,72
 fcb_top,bench_mbist_cycles,5385
-fcb_top,cell_area_um2,3274.32
+fcb_top,cell_area_um2,3373.65
 fcb_top,core_area_um2,311454
 fcb_top,die_area_um2,318800
-fcb_top,excepted_endpoints,3100
+fcb_top,excepted_endpoints,3106
 fcb_top,exceptions,22
-fcb_top,hold_slack_ns,0.001679
+fcb_top,hold_slack_ns,0.004749
 fcb_top,max_delays_ns,10.992
 fcb_top,period_ns,0.992
-fcb_top,power_mw,327.478
-fcb_top,setup_slack_ns,0.002346
-fcb_top,synth_cells,7130
-fcb_top,timed_endpoints,23814
-fcb_top,wire_length_um,699797
+fcb_top,power_mw,194.646
+fcb_top,setup_slack_ns,0.013592
+fcb_top,synth_cells,7141
+fcb_top,timed_endpoints,23820
+fcb_top,wire_length_um,685493
 fcb_top_eco,bench_l1_cycles_per_sample,56
 fcb_top_eco,bench_l2_cycles_per_sample,72
 fcb_top_eco,bench_mbist_cycles,5385
