@@ -56,7 +56,7 @@ its read register loads only in the cycle after a read from a second gate on the
 macro placement and the top floorplan are those of 1.1, and both levels were built again through the
 whole flow. Release 1.1's change is now part of `rtl/` and `tb/`, whose benches are locked.
 
-| Power at TT on the workload | 1.1 (run 021) | 1.2 (run 025) |
+| Power at TT on the workload | 1.1 (run 021) | 1.2 (run 026) |
 |---|---|---|
 | partition | 40.414 mW | 23.772 mW |
 | of which the seven SRAMs (estimate, see below) | 30.424 mW | 14.990 mW |
