@@ -145,5 +145,6 @@ measure before sign-off, came out in sign-off exactly as measured: ``epoch`` set
      - 7,141
 
 The surviving mutants (4, 10, 19, 90, 92, 95 and 107) are the changes that run 017 lists under the same
-numbers, for the same reasons. ``make release`` and ``make handoff`` were not run on this build in the
-session.
+numbers, for the same reasons. ``make handoff`` then wrote the views and reports in 3 min 12 s (exit 0), and ``make handoff-pins
+handoff-scan HANDOFF_RUN=026`` wrote the pin and scan tables with this run's number. ``make release`` was
+not run.

@@ -15,7 +15,7 @@ memory BIST and scan.
 Release 1.2 is **signed off** by `make signoff` at both levels; its release run is open. One `make signoff` from a clean clone of commit `3a36a9b` with an empty build
 folder (run 026) built both levels from synthesis to GDS and ended in SIGNOFF PASS for `fcb_part`
 (28 passed) and `fcb_top` (29 passed), with the power goals of both levels passing and the
-project's own checks passing on the final netlists. The release bars (`make release`) and the hand-off (`make handoff`) have not been run on 1.2, and the pin and scan tables in `doc/` are still those of 1.1 (the pins are unchanged, `make check-pins`). Releases 1.0 (commit `dbd7e5a`) and
+project's own checks passing on the final netlists. `make handoff` on the same build wrote the 1.2 views and reports in 3 min 12 s, and the pin and scan tables in `doc/` come from it. The release bars (`make release`) have not been run on 1.2. Releases 1.0 (commit `dbd7e5a`) and
 1.1 (commit `23fa772`) stay signed off and buildable (`doc/releases.rst`). `signoff/pending` is empty.
 Figures below name the run that made them, and each run's record in `runs/` names its commit.
 
@@ -75,7 +75,7 @@ are shown in `doc/images/`; the partition's pin table and the scan chain list ar
 
 ## Open items
 
-- The release run (`make release`) and the hand-off (`make handoff`) of 1.2 were not run; the session ended with run 026, and both are the next step on its build or on a clean clone of the landing commit.
+- The release run (`make release`) of 1.2 was not run; it is the next step, on the build of run 026 or on a clean clone of the landing commit.
 - The SRAM clock step meets its target within +10.5 and -13.4 ps at SS on the placement estimate
   (`u_bias` and `u_nav` share one tree net, and a delay buffer is about 20 ps). After routing the macros
   arrive 0 to 42 ps earlier than in 1.1 at SS, which costs setup into them and no hold
@@ -103,7 +103,7 @@ are shown in `doc/images/`; the partition's pin table and the scan chain list ar
 
 | Release | Commit | Command |
 |---|---|---|
-| 1.2 | `3a36a9b` or later | `make signoff`, then `make release` and `make handoff` on the same build |
+| 1.2 | `3a36a9b` or later | `make signoff`, then `make release` and `make handoff` on the same build (run 026 took 94 minutes) |
 | 1.1 | `23fa772` | `make release` there (it rebuilds 1.0 and applies the 1.1 ECO) |
 | 1.0 | `dbd7e5a` | `make release` there |
 
