@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
   -max_skew 30
 
+source flow/scan/restitch.tcl
+
 # SRAM clock pins on the nearest leaf
 # Each SRAM takes the leaf net whose buffer lies nearest its clock pin among the leaves of its own clock.
 proc leaf_nets {root} {
@@ -242,8 +244,8 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 
+# Hold is left to the repairs on routed wires, since placement's estimate of the short paths is rough.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.005
 detailed_placement
 check_placement -verbose
 

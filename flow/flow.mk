@@ -74,7 +74,7 @@ $(PART)/3_place.odb: $(PART)/1_floorplan.odb $(call stamped,flow/place.tcl) $(ca
 	$(call layout,fcb_part,flow/place.tcl,$(PART)/3_place.log)
 
 cts-fcb_part: $(PART)/4_cts.odb
-$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamped,flow/cts.tcl)
+$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamped,flow/cts.tcl flow/scan/restitch.tcl)
 	$(call layout,fcb_part,flow/cts.tcl,$(PART)/4_cts.log)
 
 route-fcb_part: $(PART)/5_2_route.odb
