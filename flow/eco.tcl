@@ -32,12 +32,13 @@ if {$mode eq "scan_shift"} {
 }
 
 # hold on extracted wires
-# Sign-off extracts and times each corner in a session of its own and read some port and scan paths up to
-# 11 ps short of the routed estimate, so hold is repaired on extracted wires with a 20 ps margin. Each mode
-# runs in a session of its own, because the scan ports are timed only in scan_shift.
+# Each mode runs in a session of its own, because the scan ports are timed only in scan_shift.
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
-repair_routed_timing -hold_margin 20 -setup_margin $setup_margin \
-  -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" -route_args "-output_drc $results/${to}_drc.rpt"
+repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+  -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules $eco_extract_args" -route_args "-output_drc $results/${to}_drc.rpt"
 check_antennas -report_file $results/${to}_antenna.rpt
 
 write_db $results/$to.odb

@@ -11,13 +11,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_iterations 100 -congestion_report_file $results/5_1_congestion.rpt -verbose
 
 # repair on routed estimates
-# Hold is padded 10 ps past zero because the partition is timed again inside the top, where its own paths
-# read a few picoseconds worse.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+
+# The HB delay cells fall under the platform's bar on weak *xp* cells. Where a level frees them, one holds a
+# short path as long as two or three BUFx2 in the area of one.
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
 

@@ -8,3 +8,12 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 source flow/platform.tcl
+
+# hold repairs
+# Margins are in ps. The delay cells are freed for the hold repairs only, and the ECO prices every net
+# exactly.
+set route_hold_margin 9
+set eco_hold_margin 9
+set hold_signoff_margin 2
+set hold_delay_cells {HB*xp67_ASAP7*}
+set eco_extract_args -exact

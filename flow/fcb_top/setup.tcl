@@ -21,3 +21,11 @@ foreach corner $corners {
 # Sign-off read a 900 um hop of the time base 5 ps short at SS where the flow's extraction left it 0.8 ps
 # over, so the rounds keep 20 ps.
 set eco_setup_margin 20
+
+# hold repairs
+# Margins are in ps. The top keeps the repairs of release 1.2, since its port ECO works on the buffers that
+# they place.
+set route_hold_margin 10
+set eco_hold_margin 20
+set hold_delay_cells {}
+set eco_extract_args {}
