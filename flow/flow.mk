@@ -86,9 +86,48 @@ eco-fcb_part: $(PART)/5_3_eco.odb
 $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb $(call stamped,flow/eco.tcl)
 	$(call layout,fcb_part,flow/eco.tcl,$(PART)/5_3_eco.log)
 
+# hold on sign-off's parasitics
+# Each round extracts the layout as sign-off does and times it in every mode and corner, one a session, then
+# puts a delay cell before each endpoint still short of the margin and routes it. The loop ends when a round
+# adds nothing, and fails after four rounds or where no cell fits.
+HOLD_MODES := func scan_shift mbist
+define hold_loop
+	from=$(3); \
+	for round in 1 2 3 4; do \
+		prefix=$(2)/5_4_hold_$$round; \
+		CORNERS=ff MODE=func BLOCK=$(1) RESULTS=$(2) HOLD_FROM=$$from TABLE=$${prefix}_func_ff.txt SPEF=$${prefix}.spef \
+			openroad -no_splash -exit -threads 4 flow/hold_measure.tcl > $${prefix}_func_ff.log 2>&1 \
+			|| { tail -n 20 $${prefix}_func_ff.log; exit 1; }; \
+		pids=; \
+		for mode in $(HOLD_MODES); do \
+			for corner in ss tt ff; do \
+				test $$mode$$corner = funcff && continue; \
+				CORNERS=$$corner MODE=$$mode BLOCK=$(1) RESULTS=$(2) HOLD_FROM=$$from EXTRACT=0 SPEF=$${prefix}.spef \
+					TABLE=$${prefix}_$${mode}_$$corner.txt openroad -no_splash -exit -threads 2 flow/hold_measure.tcl \
+					> $${prefix}_$${mode}_$$corner.log 2>&1 & \
+				pids="$$pids $$!"; \
+			done; \
+		done; \
+		for pid in $$pids; do wait $$pid || { echo "hold measure failed in round $$round"; exit 1; }; done; \
+		HOLD_FROM=$$from HOLD_TO=5_4_hold_$$round HOLD_TABLES="$$(ls $${prefix}_*_*.txt)" \
+			$(call layout,$(1),flow/hold_fix.tcl,$${prefix}_fix.log) || exit 1; \
+		grep 'hold fix:' $${prefix}_fix.log; \
+		from=5_4_hold_$$round; \
+		if grep -q 'hold fix: 0 delay cells added' $${prefix}_fix.log; then \
+			grep -q 'no delay cell fits' $${prefix}_fix.log && exit 1; \
+			cp $(2)/$$from.odb $(2)/5_4_hold.odb && cp $(2)/$$from.def $(2)/5_4_hold.def && exit 0; \
+		fi; \
+	done; \
+	echo "hold on sign-off's parasitics still short after four rounds"; exit 1
+endef
+
+hold-fcb_part: $(PART)/5_4_hold.odb
+$(PART)/5_4_hold.odb: $(PART)/5_3_eco.odb $(call stamped,flow/hold_measure.tcl flow/hold_fix.tcl flow/signoff_parasitics.tcl)
+	$(call hold_loop,fcb_part,$(PART),5_3_eco)
+
 final-fcb_part: $(PART)/6_final.odb
-$(PART)/6_final.odb: $(PART)/5_3_eco.odb $(call stamped,flow/final.tcl)
-	FINAL_FROM=5_3_eco $(call layout,fcb_part,flow/final.tcl,$(PART)/6_final.log)
+$(PART)/6_final.odb: $(PART)/5_4_hold.odb $(call stamped,flow/final.tcl)
+	FINAL_FROM=5_4_hold $(call layout,fcb_part,flow/final.tcl,$(PART)/6_final.log)
 
 gds-fcb_part: $(PART)/6_final.gds
 $(PART)/6_final.gds: $(PART)/6_final.odb $(call stamped,flow/gds.py)
@@ -168,7 +207,8 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(call stamped,flow/eco.tcl)
 # input port ECO: each corner extracted and timed by OpenROAD in a session of its own, as sign-off does,
 # then the chosen swaps made and routed
 eco-port-fcb_top: $(TOP)/5_5_port.odb
-$(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl flow/fcb_top/port_steps.tcl flow/fcb_top/port_measure.tcl)
+$(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl flow/fcb_top/port_steps.tcl flow/fcb_top/port_measure.tcl \
+		flow/signoff_parasitics.tcl)
 	for corner in ss tt ff; do \
 		CORNERS=$$corner openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/fcb_top/port_measure.tcl \
 			> $(TOP)/5_5_port_measure_$$corner.log 2>&1 || { tail -n 20 $(TOP)/5_5_port_measure_$$corner.log; exit 1; }; \
