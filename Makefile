@@ -16,6 +16,7 @@ include flow/flow.mk
 include checks/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include checks/correlation.mk
 
 # sign-off command: lock, design rules and every bench run at both levels
 bench: | $(BUILD)

@@ -1,0 +1,54 @@
+# buffers on data nets
+# Buffer and delay cells on data nets of the final netlist against the synthesized one, by cell type. A limit
+# left empty reports only.
+BUFFERS := $(CHECKS)/buffers
+BUFFERS_MAX_PART ?=
+BUFFERS_MAX_TOP ?=
+PART_FINAL ?= $(PART_RESULTS)/6_final.v
+TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
+PART_VIEWS ?= $(PART_RESULTS)/views
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef
+buffer_views = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_*.lib*))) \
+	$(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeram_256x64.lib \
+	$(foreach vt,R L SL,--lef $(CELL_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(CELL_LEF)/fakeram7_64x256.lef --lef $(CELL_LEF)/fakeram_256x64.lef
+top_buffer_views = $(buffer_views) $(PART_VIEWS)/fcb_part_ss.lib --lef $(PART_VIEWS)/fcb_part.lef
+
+.PHONY: check-buffers check-buffers-part check-buffers-top check-buffers-fault
+
+check-buffers: check-buffers-part check-buffers-top
+
+check-buffers-part:
+	mkdir -p $(BUFFERS)
+	python3 scripts/checks/buffers.py $(PART_SYNTH) $(PART_FINAL) $(buffer_views) \
+		$(if $(BUFFERS_MAX_PART),--max $(BUFFERS_MAX_PART)) --list $(BUFFERS)/fcb_part_added.txt \
+		| tee $(BUFFERS)/fcb_part.txt; exit $${PIPESTATUS[0]}
+
+check-buffers-top:
+	mkdir -p $(BUFFERS)
+	python3 scripts/checks/buffers.py $(TOP_SYNTH) $(TOP_FINAL) $(top_buffer_views) \
+		$(if $(BUFFERS_MAX_TOP),--max $(BUFFERS_MAX_TOP)) --list $(BUFFERS)/fcb_top_added.txt \
+		| tee $(BUFFERS)/fcb_top.txt; exit $${PIPESTATUS[0]}
+
+# a netlist cut off in the middle of an instance, a missing netlist, a cell that no view describes and a
+# limit one below the count must each fail
+check-buffers-fault:
+	mkdir -p $(FAULTS)/buffers
+	head -c 200000 $(PART_FINAL) > $(FAULTS)/buffers/truncated.v
+	! python3 scripts/checks/buffers.py $(PART_SYNTH) $(FAULTS)/buffers/truncated.v $(buffer_views) \
+		> $(FAULTS)/buffers/truncated.txt 2>&1
+	grep -q 'cannot read\|unexpected end' $(FAULTS)/buffers/truncated.txt
+	! python3 scripts/checks/buffers.py $(PART_SYNTH) $(FAULTS)/buffers/missing.v $(buffer_views) \
+		> $(FAULTS)/buffers/missing.txt 2>&1
+	grep -q 'missing.v' $(FAULTS)/buffers/missing.txt
+	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_UNKNOWN /' $(PART_FINAL) > $(FAULTS)/buffers/unknown.v
+	! python3 scripts/checks/buffers.py $(PART_SYNTH) $(FAULTS)/buffers/unknown.v $(buffer_views) \
+		> $(FAULTS)/buffers/unknown.txt 2>&1
+	grep -q 'BUFx2_UNKNOWN' $(FAULTS)/buffers/unknown.txt
+	python3 scripts/checks/buffers.py $(PART_SYNTH) $(PART_FINAL) $(buffer_views) > $(FAULTS)/buffers/count.txt
+	added=$$(awk '$$1 == "total" {print $$4}' $(FAULTS)/buffers/count.txt); test -n "$$added"; \
+		! python3 scripts/checks/buffers.py $(PART_SYNTH) $(PART_FINAL) $(buffer_views) --max $$((added - 1)) \
+			> $(FAULTS)/buffers/limit.txt
+	grep -q '^FAIL' $(FAULTS)/buffers/limit.txt
+	cat $(FAULTS)/buffers/limit.txt | tail -n 2
