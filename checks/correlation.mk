@@ -52,3 +52,38 @@ check-buffers-fault:
 			> $(FAULTS)/buffers/limit.txt
 	grep -q '^FAIL' $(FAULTS)/buffers/limit.txt
 	cat $(FAULTS)/buffers/limit.txt | tail -n 2
+
+# endpoint slack of the router's extraction
+# Every setup and hold endpoint of the final layout, timed by OpenROAD on the router's own parasitics, one
+# session for each mode and corner, in the column layout of sign-off's timing table.
+CORRELATION := $(CHECKS)/correlation
+SLACK_MODES ?= func mbist scan_shift
+SLACK_CORNERS ?= ss tt ff
+SIGNOFF_RESULTS ?= $(BUILD)/signoff
+CORRELATION_CSV ?= $(CORRELATION)/correlation.csv
+
+.PHONY: endpoint-slack endpoint-slack-fcb_part endpoint-slack-fcb_top correlation check-correlation-fault
+
+endpoint-slack: endpoint-slack-fcb_part endpoint-slack-fcb_top
+
+# $(call endpoint_slack,BLOCK,RESULTS)
+endpoint_slack = mkdir -p $(CORRELATION)/$(1) && \
+	sed 's/^\*DIVIDER \/$$/*DIVIDER |/' $(2)/6_final.spef > $(CORRELATION)/$(1)/6_final.spef && \
+	status=0; \
+	for mode in $(SLACK_MODES); do \
+		for corner in $(SLACK_CORNERS); do \
+			BLOCK=$(1) MODE=$$mode CORNER=$$corner RESULTS=$(2) PART_VIEWS=$(PART_VIEWS) \
+				SPEF=$(CORRELATION)/$(1)/6_final.spef TABLE=$(CORRELATION)/$(1)/$${mode}_$$corner.tsv \
+				openroad -threads $(CHECK_THREADS) -no_splash -exit flow/checks/endpoint_slack.tcl \
+				> $(CORRELATION)/$(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+			tail -n 1 $(CORRELATION)/$(1)/$${mode}_$$corner.log; \
+		done; \
+	done; \
+	rm -f $(CORRELATION)/$(1)/6_final.spef; \
+	exit $$status
+
+endpoint-slack-fcb_part:
+	$(call endpoint_slack,fcb_part,$(PART_RESULTS))
+
+endpoint-slack-fcb_top:
+	$(call endpoint_slack,fcb_top,$(TOP_RESULTS))
