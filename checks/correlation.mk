@@ -87,3 +87,66 @@ endpoint-slack-fcb_part:
 
 endpoint-slack-fcb_top:
 	$(call endpoint_slack,fcb_top,$(TOP_RESULTS))
+
+# router's extraction against sign-off
+# Each table of endpoint-slack is compared with sign-off's table of the same level, mode and corner. The
+# distributions by endpoint class go to one CSV and each comparison's listing to a text file beside it.
+correlation:
+	mkdir -p $(CORRELATION)
+	rm -f $(CORRELATION_CSV)
+	status=0; \
+	for level in fcb_part fcb_top; do \
+		for mode in $(SLACK_MODES); do \
+			for corner in $(SLACK_CORNERS); do \
+				tag=$$(echo $$corner | tr a-z A-Z); \
+				python3 scripts/checks/correlation.py $(CORRELATION)/$$level/$${mode}_$$corner.tsv \
+					$(SIGNOFF_RESULTS)/$$level/timing/$$mode/$$tag/sta.tsv --label $$level,$$mode,$$corner \
+					--csv $(CORRELATION_CSV) > $(CORRELATION)/$$level/$${mode}_$$corner.txt || \
+					{ status=1; tail -n 1 $(CORRELATION)/$$level/$${mode}_$$corner.txt; }; \
+			done; \
+		done; \
+	done; \
+	exit $$status
+	@echo "distributions in $(CORRELATION_CSV)"
+
+# partition alone against flat
+# FLAT_SLACK holds the flat timing's endpoint tables (MODE_CORNER.tsv). Each endpoint of the partition is
+# compared with its worst copy among the eight instances, or with one copy when FLAT_INSTANCE names it.
+FLAT_SLACK ?= $(CHECKS)/flat
+FLAT_INSTANCE ?= pooled
+
+.PHONY: correlation-flat
+correlation-flat:
+	mkdir -p $(CORRELATION)/flat
+	rm -f $(CORRELATION)/flat.csv
+	status=0; \
+	for mode in $(SLACK_MODES); do \
+		for corner in $(SLACK_CORNERS); do \
+			python3 scripts/checks/correlation.py $(CORRELATION)/fcb_part/$${mode}_$$corner.tsv \
+				$(FLAT_SLACK)/$${mode}_$$corner.tsv --flat second --instance $(FLAT_INSTANCE) \
+				--label fcb_part,$$mode,$$corner --csv $(CORRELATION)/flat.csv \
+				> $(CORRELATION)/flat/$${mode}_$$corner.txt || \
+				{ status=1; tail -n 1 $(CORRELATION)/flat/$${mode}_$$corner.txt; }; \
+		done; \
+	done; \
+	exit $$status
+
+# A partition table compared with a flat one must pass and name the worst copy. A slack row cut short, a
+# slack that is not a number, a timing report in place of a table, a missing table and, with --strict, an
+# endpoint in one table only must each fail.
+CORRELATION_CASES := tests/cases/correlation
+
+check-correlation-fault:
+	mkdir -p $(FAULTS)/correlation
+	python3 scripts/checks/correlation.py $(CORRELATION_CASES)/partition.tsv $(CORRELATION_CASES)/flat.tsv \
+		--flat second --instance pooled > $(FAULTS)/correlation/pooled.txt
+	grep -q '^hold: worst copy u_part0 2 u_part1 4$$' $(FAULTS)/correlation/pooled.txt
+	grep -q '^hold: 1 endpoints in the second table only' $(FAULTS)/correlation/pooled.txt
+	for case in columns.tsv number.tsv report.rpt missing.tsv; do \
+		! python3 scripts/checks/correlation.py $(CORRELATION_CASES)/partition.tsv $(CORRELATION_CASES)/$$case \
+			> $(FAULTS)/correlation/$$case.txt || exit 1; \
+		grep '^FAIL correlation' $(FAULTS)/correlation/$$case.txt || exit 1; \
+	done
+	! python3 scripts/checks/correlation.py $(CORRELATION_CASES)/partition.tsv $(CORRELATION_CASES)/flat.tsv \
+		--flat second --instance u_part1 --strict > $(FAULTS)/correlation/strict.txt
+	grep '^FAIL correlation' $(FAULTS)/correlation/strict.txt

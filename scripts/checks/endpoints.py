@@ -340,3 +340,74 @@ def output_nets(design, instance):
     cell_name, connections = design.instances[instance]
     cell = design.cells[cell_name]
     return [net for pin, net in connections.items() if cell.directions.get(pin) == "output" and not net.startswith("1'b")]
+
+
+# endpoint slack tables
+# Rows as sign-off's timing table writes them: slack, side (max or min), check role, 1 when the endpoint is
+# a port, slack in ns, endpoint, startpoint. Other row kinds of that table are passed over.
+
+SIDES = {"max": "setup", "min": "hold"}
+CLASSES = ("scan link", "macro input", "partition pin", "clock-gate enable", "port", "flop to flop")
+MACRO = re.compile(r"(^|/)u_ram$")
+PARTITION = re.compile(r"^u_part\d+$")
+
+
+class SlackError(Exception):
+    pass
+
+
+class SlackTable:
+    def __init__(self, path):
+        self.path = path
+        self.ends = {"setup": {}, "hold": {}}
+        self.macro_pins = set()
+
+
+def read_slack(path):
+    table = SlackTable(path)
+    rows = 0
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise SlackError(f"{path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "macro_pin" and len(fields) == 2:
+                table.macro_pins.add(fields[1])
+                continue
+            if fields[0] != "slack":
+                if not re.fullmatch(r"[a-z_]+", fields[0]):
+                    raise SlackError(f"{path} line {number}: not a timing table row")
+                continue
+            if len(fields) != 7 or fields[1] not in SIDES or fields[3] not in ("0", "1") or not fields[5]:
+                raise SlackError(f"{path} line {number}: slack row not in the timing table's layout")
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                raise SlackError(f"{path} line {number}: slack '{fields[4]}' is not a number")
+            side = SIDES[fields[1]]
+            row = (slack, fields[2], fields[3] == "1", fields[6])
+            known = table.ends[side].get(fields[5])
+            if known is None or slack < known[0]:
+                table.ends[side][fields[5]] = row
+            rows += 1
+    if not rows:
+        raise SlackError(f"{path}: no slack rows")
+    return table
+
+
+def endpoint_class(endpoint, row, macro_pins=()):
+    _, role, is_port, startpoint = row
+    instance, _, pin = endpoint.rpartition("/")
+    if is_port or role.startswith("output") or "/" not in startpoint:
+        return "port"
+    if PARTITION.match(instance):
+        return "partition pin"
+    if endpoint in macro_pins or MACRO.search(instance):
+        return "macro input"
+    if pin == "SI":
+        return "scan link"
+    if pin == "ENA":
+        return "clock-gate enable"
+    return "flop to flop"
