@@ -1,9 +1,12 @@
 # buffers on data nets
 # Buffer and delay cells on data nets of the final netlist against the synthesized one, by cell type. A limit
-# left empty reports only.
+# left empty reports only. Slack tables in BUFFERS_ENDPOINTS_PART or _TOP (sign-off's sta.tsv of some modes at one
+# corner) also sort the new buffers by the hold endpoint classes that they reach.
 BUFFERS := $(CHECKS)/buffers
 BUFFERS_MAX_PART ?=
 BUFFERS_MAX_TOP ?=
+BUFFERS_ENDPOINTS_PART ?=
+BUFFERS_ENDPOINTS_TOP ?=
 PART_FINAL ?= $(PART_RESULTS)/6_final.v
 TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
 PART_VIEWS ?= $(PART_RESULTS)/views
@@ -23,12 +26,14 @@ check-buffers-part:
 	mkdir -p $(BUFFERS)
 	python3 scripts/checks/buffers.py $(PART_SYNTH) $(PART_FINAL) $(buffer_views) \
 		$(if $(BUFFERS_MAX_PART),--max $(BUFFERS_MAX_PART)) --list $(BUFFERS)/fcb_part_added.txt \
+		$(foreach table,$(BUFFERS_ENDPOINTS_PART),--endpoints $(table)) \
 		| tee $(BUFFERS)/fcb_part.txt; exit $${PIPESTATUS[0]}
 
 check-buffers-top:
 	mkdir -p $(BUFFERS)
 	python3 scripts/checks/buffers.py $(TOP_SYNTH) $(TOP_FINAL) $(top_buffer_views) \
 		$(if $(BUFFERS_MAX_TOP),--max $(BUFFERS_MAX_TOP)) --list $(BUFFERS)/fcb_top_added.txt \
+		$(foreach table,$(BUFFERS_ENDPOINTS_TOP),--endpoints $(table)) \
 		| tee $(BUFFERS)/fcb_top.txt; exit $${PIPESTATUS[0]}
 
 # a netlist cut off in the middle of an instance, a missing netlist, a cell that no view describes and a
