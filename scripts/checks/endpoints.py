@@ -17,6 +17,7 @@ class Cell:
         self.area = None
         self.size = None
         self.lef_class = None
+        self.lef_pins = {}
         self.directions = {}
         self.functions = {}
         self.clock_pins = set()
@@ -91,7 +92,6 @@ def read_lef(path, cells):
                 continue
             if words[0] == "MACRO":
                 cell = cells.setdefault(words[1], Cell(words[1]))
-                cell.lef_pins = {}
             elif cell is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -118,7 +118,7 @@ def normal(function):
 
 def classify(cells):
     for cell in cells.values():
-        lef_pins = getattr(cell, "lef_pins", {})
+        lef_pins = cell.lef_pins
         for pin, view in lef_pins.items():
             if view["use"] in ("POWER", "GROUND") or view["direction"] is None:
                 continue
@@ -129,7 +129,7 @@ def classify(cells):
         if cell.lef_class and cell.lef_class.startswith("BLOCK"):
             cell.kind = "macro"
         elif not cell.liberty:
-            cell.kind = "physical" if lef_pins is not None and not signal and cell.lef_class else None
+            cell.kind = "physical" if cell.lef_class and not signal else None
         elif cell.clock_gate:
             cell.kind = "clock_gate"
         elif cell.sequential:
