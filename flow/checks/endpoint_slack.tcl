@@ -30,8 +30,8 @@ if {$block_name eq "fcb_top"} {
 read_def $results/6_final.def
 
 # parasitics and constraints
-# The flat names from the DEF hold "/", so the SPEF is given a divider that no name uses (a copy with "|").
-# It is read before the constraints, so that the port budgets pick their reference register on the routed
+# The flat names from the DEF hold "/", so the SPEF must declare another divider ("|" in the copy that make
+# endpoint-slack writes), which is taken from its header. It is read before the constraints, so that the port budgets pick their reference register on the routed
 # tree, and again after them, since a set_load read after parasitics is timed wrongly until then.
 sta::set_path_divider [lindex [exec grep -m 1 {^\*DIVIDER} $spef] 1]
 read_spef $spef
@@ -55,5 +55,9 @@ foreach side {max min} {
   }
 }
 close $out
+if {$rows == 0} {
+  puts "FAIL endpoint_slack $block_name $mode $corner: no constrained endpoint"
+  exit 1
+}
 file rename -force $table.new $table
 puts "endpoint_slack $block_name $mode $corner: $rows endpoints"
