@@ -42,7 +42,6 @@ def partition_view(table, instance):
             if known is None or slack < known[0][0]:
                 mapped[name] = ((slack, role, False, startpoint), copy)
         table.ends[side] = {name: row for name, (row, _) in mapped.items()}
-        table.copies = getattr(table, "copies", {})
         table.copies[side] = {name: copy for name, (_, copy) in mapped.items()}
         outside[side] = dropped
     table.macro_pins = {COPY.match(pin).group(2) for pin in table.macro_pins if COPY.match(pin)}
@@ -84,6 +83,8 @@ def main():
     options = parser.parse_args()
     if bool(options.flat) != bool(options.instance):
         parser.error("--flat and --instance go together")
+    if options.csv and len(options.label.split(",")) != 3:
+        parser.error("--csv needs --label level,mode,corner")
 
     try:
         first = read_slack(options.first)
@@ -130,7 +131,7 @@ def main():
                       + " ".join(missing[:options.examples]))
 
         if options.flat and options.instance == "pooled":
-            copies = getattr(first if options.flat == "first" else second, "copies")[side]
+            copies = (first if options.flat == "first" else second).copies[side]
             counts = {}
             for copy in copies.values():
                 counts[copy] = counts.get(copy, 0) + 1

@@ -361,6 +361,7 @@ class SlackTable:
         self.path = path
         self.ends = {"setup": {}, "hold": {}}
         self.macro_pins = set()
+        self.copies = {}
 
 
 def read_slack(path):
