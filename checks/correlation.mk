@@ -56,7 +56,7 @@ check-buffers-fault:
 		! python3 scripts/checks/buffers.py $(PART_SYNTH) $(PART_FINAL) $(buffer_views) --max $$((added - 1)) \
 			> $(FAULTS)/buffers/limit.txt
 	grep -q '^FAIL' $(FAULTS)/buffers/limit.txt
-	cat $(FAULTS)/buffers/limit.txt | tail -n 2
+	tail -n 2 $(FAULTS)/buffers/limit.txt
 
 # endpoint slack of the router's extraction
 # Every setup and hold endpoint of the final layout, timed by OpenROAD on the router's own parasitics, one
@@ -73,7 +73,7 @@ endpoint-slack: endpoint-slack-fcb_part endpoint-slack-fcb_top
 
 # $(call endpoint_slack,BLOCK,RESULTS)
 endpoint_slack = mkdir -p $(CORRELATION)/$(1) && \
-	sed 's/^\*DIVIDER \/$$/*DIVIDER |/' $(2)/6_final.spef > $(CORRELATION)/$(1)/6_final.spef && \
+	sed 's/^\*DIVIDER \/$$/*DIVIDER |/' $(2)/6_final.spef > $(CORRELATION)/$(1)/6_final.spef || exit 1; \
 	status=0; \
 	for mode in $(SLACK_MODES); do \
 		for corner in $(SLACK_CORNERS); do \
