@@ -108,8 +108,9 @@ that the input and output delays count from is 83 ps later with sign-off's paras
 register), while the clock of ``u_scen/port_data_q[120]`` is 97 ps later, which is the 14 ps lost on every
 ``scen_data`` path.
 
-The session leaves 207 drivers of the partition unannotated with the router's parasitics and 249 with
-sign-off's, whose table it still reproduced exactly. Which nets they are was not looked at.
+The session leaves 207 drivers of the partition unannotated with the router's parasitics (193 full-adder
+``CON`` outputs, 8 ``SN`` and 6 ``Y``; the one examined drives nothing) and 249 with sign-off's, whose table
+it still reproduced exactly.
 
 Buffers by endpoint class
 -------------------------
