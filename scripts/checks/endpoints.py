@@ -173,7 +173,6 @@ class Design:
         self.loads = defaultdict(list)
         self.inputs = []
         self.outputs = []
-        self.counts = defaultdict(int)
 
 
 def read_modules(path):
@@ -182,11 +181,9 @@ def read_modules(path):
             text = handle.read()
     except OSError as error:
         raise NetlistError(f"{path}: {error.strerror}")
-    # Fill and tap cells have no connections and make up most of a routed netlist, so they are counted
-    # here and left out of the parse.
-    empty = defaultdict(int)
-    for match in EMPTY.finditer(text):
-        empty[match.group(1)] += 1
+    # Fill and tap cells have no connections and make up most of a routed netlist, so they are left out of
+    # the parse. Their cell types are kept, since every type must still be known.
+    empty = {match.group(1) for match in EMPTY.finditer(text)}
     text = EMPTY.sub("", text)
     modules = {}
     try:
@@ -242,9 +239,7 @@ def read_design(path, views, top=None):
                 design.outputs.append(bit)
                 design.loads[bit].append(("port", bit))
 
-    def expand(module, prefix, nets, multiplier):
-        for name, count in empty_counts.get(module.name, {}).items():
-            design.counts[name] += count * multiplier
+    def expand(module, prefix, nets):
         for cell_name, name, pins in module.instances:
             path_name = prefix + name
             if cell_name in modules:
@@ -255,10 +250,9 @@ def read_design(path, views, top=None):
                         raise NetlistError(f"{path}: {cell_name} has no port {pin} ({path_name})")
                     for local, bit in zip(child.bits(pin), bits):
                         inner[local] = nets.get(bit, bit) if bit.startswith("1'b") else nets.get(bit, prefix + bit)
-                expand(child, path_name + "/", inner, multiplier)
+                expand(child, path_name + "/", inner)
                 continue
             cell = views[cell_name]
-            design.counts[cell_name] += 1
             connections = {}
             for pin, bits in pins.items():
                 for pin_bit, bit in pin_bits(cell, pin, bits):
@@ -276,11 +270,7 @@ def read_design(path, views, top=None):
                         design.loads[net].append((path_name, pin_bit))
             design.instances[path_name] = (cell_name, connections)
 
-    # Empty instances were taken out of the text before the parse, so they are added back by module. A
-    # flat netlist has one module; a synthesized one has none.
-    empty_counts = {top: empty}
-    identity = {}
-    expand(module, "", identity, 1)
+    expand(module, "", {})
     return design
 
 
