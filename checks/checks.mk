@@ -23,12 +23,12 @@ TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
 	check-arrival check-floorplan check-targets check-faults check-scan-fault check-xprop-fault \
 	check-mbist-fault check-targets-fault
 
-checks: check-scan check-xprop check-mbist check-targets check-bumps check-pins check-macro-clock check-edges
+checks: check-scan check-xprop check-mbist check-targets check-bumps check-pins check-macro-clock check-edges check-buffers
 check-scan: check-scan-part check-scan-top
 check-xprop: check-xprop-rtl-part check-xprop-rtl-top check-xprop-synth-part check-xprop-synth-top \
 	check-xprop-netlist-part check-xprop-netlist-top
 check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault \
-	check-pins-fault check-edges-fault
+	check-pins-fault check-edges-fault check-buffers-fault check-correlation-fault
 
 # cell models
 # Zero-delay models written from the slow-corner Liberty of the three thresholds. Flops and latches update

@@ -1,10 +1,12 @@
 # buffers on data nets
 # Buffer and delay cells on data nets of the final netlist against the synthesized one, by cell type. A limit
 # left empty reports only. Slack tables in BUFFERS_ENDPOINTS_PART or _TOP (sign-off's sta.tsv of some modes at one
-# corner) also sort the new buffers by the hold endpoint classes that they reach.
+# corner) also sort the new buffers by the hold endpoint classes that they reach. The limits are release 1.3's
+# goals: at least 7,000 fewer than the 13,326 that release 1.2 added in a partition (run 026), and no more
+# than its 22,766 at the top.
 BUFFERS := $(CHECKS)/buffers
-BUFFERS_MAX_PART ?=
-BUFFERS_MAX_TOP ?=
+BUFFERS_MAX_PART ?= 6326
+BUFFERS_MAX_TOP ?= 22766
 BUFFERS_ENDPOINTS_PART ?=
 BUFFERS_ENDPOINTS_TOP ?=
 PART_FINAL ?= $(PART_RESULTS)/6_final.v

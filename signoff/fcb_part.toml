@@ -90,3 +90,10 @@ max = 26
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 8.991
+
+# area of release 1.3
+# Hold is repaired at its cause, so the cells must come down by at least 5% from release 1.2's 8,986.46 um2
+# (run 026).
+[[goal]]
+figure = "cell_area_um2"
+max = 8537

@@ -113,3 +113,10 @@ reason = "scan data is captured only while scan_en is high, in scan_shift, where
 [[goal]]
 figure = "power_mw"
 max = 213
+
+# area of release 1.3
+# The top keeps the hold repairs of release 1.2, so its cells must stay within that release's 3,373.65 um2
+# (run 026).
+[[goal]]
+figure = "cell_area_um2"
+max = 3373.65
