@@ -221,34 +221,46 @@ check-targets-fault:
 	grep -q '^FAIL  arrival simulation' $(FAULTS)/targets/targets.txt
 
 # flat timing of both levels
-# Each mode and corner runs in a session of its own, with both final netlists and every partition's own
-# parasitics. Any negative setup or hold slack fails.
+# Each mode and corner runs in a session of its own, on the netlists and per-corner parasitics that sign-off
+# wrote for both levels. SIGNOFF_DIR can name another build's sign-off folder, which is only read. Any
+# negative slack, any loaded net without parasitics and any unread report line fails.
 FLAT := $(CHECKS)/flat
 FLAT_MODES ?= func mbist scan_shift
 FLAT_CORNERS ?= ss tt ff
+FLAT_TIMEOUT ?= 1200
+SIGNOFF_DIR ?= $(BUILD)/signoff
+flat_session = timeout $(FLAT_TIMEOUT) env $(call layout,fcb_top,flow/checks/flat_timing.tcl,$(1))
 
 .PHONY: check-flat check-flat-fault
+check-flat: LAYOUT_THREADS = 4
 check-flat:
 	mkdir -p $(FLAT)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
-			CORNER=$$corner MODE=$$mode REPORT=$(FLAT)/$${mode}_$$corner.rpt PART_RESULTS=$(PART_RESULTS) \
-				TOP_RESULTS=$(TOP_RESULTS) \
-				$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log) || status=1; \
-			head -n 1 $(FLAT)/$${mode}_$$corner.rpt || status=1; \
+			rm -f $(FLAT)/flat_$${mode}_$$corner.rpt $(FLAT)/flat_$${mode}_$$corner.tsv; \
+			CORNER=$$corner MODE=$$mode SIGNOFF=$(SIGNOFF_DIR) REPORT=$(FLAT)/flat_$${mode}_$$corner.rpt \
+				$(call flat_session,$(FLAT)/flat_$${mode}_$$corner.log) || status=1; \
+			grep -h '^parasitics:\|^FAIL' $(FLAT)/flat_$${mode}_$$corner.log || status=1; \
+			python3 scripts/checks/flat_slacks.py --slacks $(FLAT)/flat_$${mode}_$$corner.tsv \
+				--report $(FLAT)/flat_$${mode}_$$corner.rpt --top-netlist $(SIGNOFF_DIR)/fcb_top/layout/final.v \
+				|| status=1; \
 		done; \
 	done; \
+	python3 scripts/handoff/flat_summary.py --reports $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		--out $(FLAT)/flat_summary.txt || status=1; \
 	exit $$status
 
 # a clock cut to half its period must fail
+check-flat-fault: LAYOUT_THREADS = 4
 check-flat-fault:
-	mkdir -p $(FLAT)
-	sed 's/^set clk_period 992$$/set clk_period 496/' constraints/fcb_top/func.sdc > $(FLAT)/fast_clock.sdc
-	grep -q '^set clk_period 496$$' $(FLAT)/fast_clock.sdc
-	! CORNER=ss MODE=func SDC=$(FLAT)/fast_clock.sdc REPORT=$(FLAT)/fault.rpt \
-		$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(FLAT)/fault.log)
-	grep -q 'setup -' $(FLAT)/fault.rpt
+	mkdir -p $(FAULTS)/flat/clock
+	sed 's/^set clk_period 992$$/set clk_period 496/' constraints/fcb_top/func.sdc > $(FAULTS)/flat/clock/fast_clock.sdc
+	grep -q '^set clk_period 496$$' $(FAULTS)/flat/clock/fast_clock.sdc
+	! CORNER=ss MODE=func SIGNOFF=$(SIGNOFF_DIR) SDC=$(FAULTS)/flat/clock/fast_clock.sdc \
+		REPORT=$(FAULTS)/flat/clock/flat_func_ss.rpt $(call flat_session,$(FAULTS)/flat/clock/flat_func_ss.log)
+	grep 'FAIL flat timing func ss: negative slack' $(FAULTS)/flat/clock/flat_func_ss.log
+	grep -q 'setup -' $(FAULTS)/flat/clock/flat_func_ss.rpt
 
 # static drop of the top
 # The router's own drop analysis with the kit's resistances as sign-off takes them, the power of each
