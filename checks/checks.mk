@@ -231,7 +231,7 @@ FLAT_TIMEOUT ?= 1200
 SIGNOFF_DIR ?= $(BUILD)/signoff
 flat_session = timeout $(FLAT_TIMEOUT) env $(call layout,fcb_top,flow/checks/flat_timing.tcl,$(1))
 
-.PHONY: check-flat check-flat-fault
+.PHONY: check-flat check-flat-fault check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock
 check-flat: LAYOUT_THREADS = 4
 check-flat:
 	mkdir -p $(FLAT)
@@ -251,16 +251,52 @@ check-flat:
 		--out $(FLAT)/flat_summary.txt || status=1; \
 	exit $$status
 
-# a clock cut to half its period must fail
-check-flat-fault: LAYOUT_THREADS = 4
-check-flat-fault:
-	mkdir -p $(FAULTS)/flat/clock
-	sed 's/^set clk_period 992$$/set clk_period 496/' constraints/fcb_top/func.sdc > $(FAULTS)/flat/clock/fast_clock.sdc
-	grep -q '^set clk_period 496$$' $(FAULTS)/flat/clock/fast_clock.sdc
-	! CORNER=ss MODE=func SIGNOFF=$(SIGNOFF_DIR) SDC=$(FAULTS)/flat/clock/fast_clock.sdc \
-		REPORT=$(FAULTS)/flat/clock/flat_func_ss.rpt $(call flat_session,$(FAULTS)/flat/clock/flat_func_ss.log)
-	grep 'FAIL flat timing func ss: negative slack' $(FAULTS)/flat/clock/flat_func_ss.log
-	grep -q 'setup -' $(FAULTS)/flat/clock/flat_func_ss.rpt
+# bad inputs
+# Each runs func at SS and passes only when the session fails for the reason given. The bad sign-off
+# folders are links to SIGNOFF_DIR but for the file that is taken away or cut.
+FLAT_FAULTS := $(FAULTS)/flat
+check-flat-fault: check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock
+check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock: LAYOUT_THREADS = 4
+
+# a sign-off folder whose top has no SS parasitics
+check-flat-fault-spef:
+	rm -rf $(FLAT_FAULTS)/spef
+	for level in fcb_part fcb_top; do \
+		mkdir -p $(FLAT_FAULTS)/spef/$$level/layout $(FLAT_FAULTS)/spef/$$level/parasitics && \
+		ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(FLAT_FAULTS)/spef/$$level/layout/ && \
+		ln -s $(abspath $(SIGNOFF_DIR))/$$level/parasitics/*.spef $(FLAT_FAULTS)/spef/$$level/parasitics/ || exit 1; \
+	done
+	rm $(FLAT_FAULTS)/spef/fcb_top/parasitics/SS.spef
+	! CORNER=ss MODE=func SIGNOFF=$(FLAT_FAULTS)/spef REPORT=$(FLAT_FAULTS)/spef/flat_func_ss.rpt \
+		$(call flat_session,$(FLAT_FAULTS)/spef/flat_func_ss.log)
+	grep 'FAIL flat timing func ss: .*fcb_top/parasitics/SS.spef is missing' $(FLAT_FAULTS)/spef/flat_func_ss.log
+
+# a partition SPEF without forty of its inner nets (past the port nets, which come first)
+check-flat-fault-nets:
+	rm -rf $(FLAT_FAULTS)/nets
+	for level in fcb_part fcb_top; do \
+		mkdir -p $(FLAT_FAULTS)/nets/$$level/layout $(FLAT_FAULTS)/nets/$$level/parasitics && \
+		ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(FLAT_FAULTS)/nets/$$level/layout/ || exit 1; \
+	done
+	ln -s $(abspath $(SIGNOFF_DIR))/fcb_top/parasitics/SS.spef $(FLAT_FAULTS)/nets/fcb_top/parasitics/
+	awk '/^\*D_NET / { nets++; cut = nets > 1000 && nets <= 1040 } !cut { print } /^\*END/ { cut = 0 }' \
+		$(SIGNOFF_DIR)/fcb_part/parasitics/SS.spef > $(FLAT_FAULTS)/nets/fcb_part/parasitics/SS.spef
+	test $$(grep -c '^\*D_NET ' $(FLAT_FAULTS)/nets/fcb_part/parasitics/SS.spef) -eq \
+		$$(( $$(grep -c '^\*D_NET ' $(SIGNOFF_DIR)/fcb_part/parasitics/SS.spef) - 40 ))
+	! CORNER=ss MODE=func SIGNOFF=$(FLAT_FAULTS)/nets REPORT=$(FLAT_FAULTS)/nets/flat_func_ss.rpt \
+		$(call flat_session,$(FLAT_FAULTS)/nets/flat_func_ss.log)
+	grep -h '^parasitics:\|^FAIL' $(FLAT_FAULTS)/nets/flat_func_ss.log
+	grep -q 'FAIL flat timing func ss: [0-9]* drivers with load have no parasitics' $(FLAT_FAULTS)/nets/flat_func_ss.log
+
+# a clock cut to half its period
+check-flat-fault-clock:
+	mkdir -p $(FLAT_FAULTS)/clock
+	sed 's/^set clk_period 992$$/set clk_period 496/' constraints/fcb_top/func.sdc > $(FLAT_FAULTS)/clock/fast_clock.sdc
+	grep -q '^set clk_period 496$$' $(FLAT_FAULTS)/clock/fast_clock.sdc
+	! CORNER=ss MODE=func SIGNOFF=$(SIGNOFF_DIR) SDC=$(FLAT_FAULTS)/clock/fast_clock.sdc \
+		REPORT=$(FLAT_FAULTS)/clock/flat_func_ss.rpt $(call flat_session,$(FLAT_FAULTS)/clock/flat_func_ss.log)
+	grep 'FAIL flat timing func ss: negative slack' $(FLAT_FAULTS)/clock/flat_func_ss.log
+	grep -q 'setup -' $(FLAT_FAULTS)/clock/flat_func_ss.rpt
 
 # static drop of the top
 # The router's own drop analysis with the kit's resistances as sign-off takes them, the power of each
