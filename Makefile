@@ -24,14 +24,17 @@ bench: | $(BUILD)
 
 # every level from synthesis to GDS, the sign-off command on each level, partition first, and the
 # project's own checks on the final netlists with the flat timing of both levels. The own checks run beside
-# the top's sign-off on four of the cores, and their log follows its verdict.
+# the top's sign-off on four of the cores. The flat timing waits for the top's sign-off, because it reads the
+# netlists and parasitics that sign-off writes and a sign-off run empties its folder first. Their log follows
+# its verdict.
 signoff: gds | $(BUILD)
 	status=0; \
 	signoff run signoff/fcb_part.toml --record --out $(BUILD)/signoff/fcb_part || status=1; \
-	( $(MAKE) checks CHECK_STAGE=6_final CHECK_THREADS=4 && $(MAKE) check-flat ) > $(BUILD)/own_checks.log 2>&1 & \
+	$(MAKE) checks CHECK_STAGE=6_final CHECK_THREADS=4 > $(BUILD)/own_checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/fcb_top.toml --record -j 11 --out $(BUILD)/signoff/fcb_top || status=1; \
 	wait $$checks || status=1; \
+	$(MAKE) check-flat >> $(BUILD)/own_checks.log 2>&1 || status=1; \
 	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
