@@ -221,18 +221,21 @@ check-targets-fault:
 	grep -q '^FAIL  arrival simulation' $(FAULTS)/targets/targets.txt
 
 # flat timing of both levels
-# Each mode and corner runs in a session of its own, on the netlists and per-corner parasitics that sign-off
-# wrote for both levels. SIGNOFF_DIR can name another build's sign-off folder, which is only read. Any
-# negative slack, any loaded net without parasitics and any unread report line fails.
+# Each mode and corner runs in a timer session of its own, on the netlists, per-corner parasitics, resolved
+# top constraints and sequential libraries that sign-off wrote for both levels. SIGNOFF_DIR can name another
+# build's sign-off folder, which is only read. Any negative slack, any loaded net without parasitics, any
+# missing input and any unread report line fails.
 FLAT := $(CHECKS)/flat
 FLAT_MODES ?= func mbist scan_shift
 FLAT_CORNERS ?= ss tt ff
-FLAT_TIMEOUT ?= 1200
+FLAT_TIMEOUT ?= 1800
+FLAT_THREADS ?= 4
 SIGNOFF_DIR ?= $(BUILD)/signoff
-flat_session = timeout $(FLAT_TIMEOUT) env $(call layout,fcb_top,flow/checks/flat_timing.tcl,$(1))
+flat_session = FLOW_HOME=$(FLOW_HOME) timeout $(FLAT_TIMEOUT) sta -threads $(FLAT_THREADS) -no_splash -exit \
+	flow/checks/flat_timing.tcl > $(1) 2>&1
 
-.PHONY: check-flat check-flat-fault check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock
-check-flat: LAYOUT_THREADS = 4
+.PHONY: check-flat check-flat-fault check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock \
+	check-flat-fault-sdc
 check-flat:
 	mkdir -p $(FLAT)
 	status=0; \
@@ -252,49 +255,55 @@ check-flat:
 	exit $$status
 
 # bad inputs
-# Each runs func at SS and passes only when the session fails for the reason given. The bad sign-off
-# folders are links to SIGNOFF_DIR but for the file that is taken away or cut.
+# Each runs func at SS and passes only when the session fails for the reason given. A bad sign-off folder
+# holds links to the files of SIGNOFF_DIR that a session reads, but for the one taken away or changed.
 FLAT_FAULTS := $(FAULTS)/flat
-check-flat-fault: check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock
-check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock: LAYOUT_THREADS = 4
-
-# a sign-off folder whose top has no SS parasitics
-check-flat-fault-spef:
-	rm -rf $(FLAT_FAULTS)/spef
+flat_links = rm -rf $(1) && \
 	for level in fcb_part fcb_top; do \
-		mkdir -p $(FLAT_FAULTS)/spef/$$level/layout $(FLAT_FAULTS)/spef/$$level/parasitics && \
-		ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(FLAT_FAULTS)/spef/$$level/layout/ && \
-		ln -s $(abspath $(SIGNOFF_DIR))/$$level/parasitics/*.spef $(FLAT_FAULTS)/spef/$$level/parasitics/ || exit 1; \
-	done
+		mkdir -p $(1)/$$level/layout $(1)/$$level/parasitics && \
+		ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(1)/$$level/layout/ && \
+		ln -s $(abspath $(SIGNOFF_DIR))/$$level/parasitics/*.spef $(1)/$$level/parasitics/ || exit 1; \
+	done && \
+	ln -s $(abspath $(SIGNOFF_DIR))/fcb_part/liberty $(1)/fcb_part/liberty && \
+	mkdir -p $(1)/fcb_top/timing/func/SS && \
+	ln -s $(abspath $(SIGNOFF_DIR))/fcb_top/timing/func/SS/effective.sdc $(1)/fcb_top/timing/func/SS/
+flat_fault = ! CORNER=ss MODE=func SIGNOFF=$(1) REPORT=$(1)/flat_func_ss.rpt $(call flat_session,$(1)/flat_func_ss.log)
+check-flat-fault: check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock check-flat-fault-sdc
+
+# the top without SS parasitics
+check-flat-fault-spef:
+	$(call flat_links,$(FLAT_FAULTS)/spef)
 	rm $(FLAT_FAULTS)/spef/fcb_top/parasitics/SS.spef
-	! CORNER=ss MODE=func SIGNOFF=$(FLAT_FAULTS)/spef REPORT=$(FLAT_FAULTS)/spef/flat_func_ss.rpt \
-		$(call flat_session,$(FLAT_FAULTS)/spef/flat_func_ss.log)
+	$(call flat_fault,$(FLAT_FAULTS)/spef)
 	grep 'FAIL flat timing func ss: .*fcb_top/parasitics/SS.spef is missing' $(FLAT_FAULTS)/spef/flat_func_ss.log
+
+# the top without its resolved func constraints at SS
+check-flat-fault-sdc:
+	$(call flat_links,$(FLAT_FAULTS)/sdc)
+	rm $(FLAT_FAULTS)/sdc/fcb_top/timing/func/SS/effective.sdc
+	$(call flat_fault,$(FLAT_FAULTS)/sdc)
+	grep 'FAIL flat timing func ss: .*fcb_top/timing/func/SS/effective.sdc is missing' $(FLAT_FAULTS)/sdc/flat_func_ss.log
 
 # a partition SPEF without forty of its inner nets (past the port nets, which come first)
 check-flat-fault-nets:
-	rm -rf $(FLAT_FAULTS)/nets
-	for level in fcb_part fcb_top; do \
-		mkdir -p $(FLAT_FAULTS)/nets/$$level/layout $(FLAT_FAULTS)/nets/$$level/parasitics && \
-		ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(FLAT_FAULTS)/nets/$$level/layout/ || exit 1; \
-	done
-	ln -s $(abspath $(SIGNOFF_DIR))/fcb_top/parasitics/SS.spef $(FLAT_FAULTS)/nets/fcb_top/parasitics/
+	$(call flat_links,$(FLAT_FAULTS)/nets)
+	rm $(FLAT_FAULTS)/nets/fcb_part/parasitics/SS.spef
 	awk '/^\*D_NET / { nets++; cut = nets > 1000 && nets <= 1040 } !cut { print } /^\*END/ { cut = 0 }' \
 		$(SIGNOFF_DIR)/fcb_part/parasitics/SS.spef > $(FLAT_FAULTS)/nets/fcb_part/parasitics/SS.spef
 	test $$(grep -c '^\*D_NET ' $(FLAT_FAULTS)/nets/fcb_part/parasitics/SS.spef) -eq \
 		$$(( $$(grep -c '^\*D_NET ' $(SIGNOFF_DIR)/fcb_part/parasitics/SS.spef) - 40 ))
-	! CORNER=ss MODE=func SIGNOFF=$(FLAT_FAULTS)/nets REPORT=$(FLAT_FAULTS)/nets/flat_func_ss.rpt \
-		$(call flat_session,$(FLAT_FAULTS)/nets/flat_func_ss.log)
+	$(call flat_fault,$(FLAT_FAULTS)/nets)
 	grep -h '^parasitics:\|^FAIL' $(FLAT_FAULTS)/nets/flat_func_ss.log
 	grep -q 'FAIL flat timing func ss: [0-9]* drivers with load have no parasitics' $(FLAT_FAULTS)/nets/flat_func_ss.log
 
-# a clock cut to half its period
+# the main clock cut to half its period
 check-flat-fault-clock:
-	mkdir -p $(FLAT_FAULTS)/clock
-	sed 's/^set clk_period 992$$/set clk_period 496/' constraints/fcb_top/func.sdc > $(FLAT_FAULTS)/clock/fast_clock.sdc
-	grep -q '^set clk_period 496$$' $(FLAT_FAULTS)/clock/fast_clock.sdc
-	! CORNER=ss MODE=func SIGNOFF=$(SIGNOFF_DIR) SDC=$(FLAT_FAULTS)/clock/fast_clock.sdc \
-		REPORT=$(FLAT_FAULTS)/clock/flat_func_ss.rpt $(call flat_session,$(FLAT_FAULTS)/clock/flat_func_ss.log)
+	$(call flat_links,$(FLAT_FAULTS)/clock)
+	rm $(FLAT_FAULTS)/clock/fcb_top/timing/func/SS/effective.sdc
+	sed 's/^create_clock -name clk -period 0.992000 /create_clock -name clk -period 0.496000 /' \
+		$(SIGNOFF_DIR)/fcb_top/timing/func/SS/effective.sdc > $(FLAT_FAULTS)/clock/fcb_top/timing/func/SS/effective.sdc
+	grep -q '^create_clock -name clk -period 0.496000 ' $(FLAT_FAULTS)/clock/fcb_top/timing/func/SS/effective.sdc
+	$(call flat_fault,$(FLAT_FAULTS)/clock)
 	grep 'FAIL flat timing func ss: negative slack' $(FLAT_FAULTS)/clock/flat_func_ss.log
 	grep -q 'setup -' $(FLAT_FAULTS)/clock/flat_func_ss.rpt
 
