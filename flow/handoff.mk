@@ -29,21 +29,21 @@ handoff-scan: $(CELL_MODELS)
 		--models $(MODEL_PATHS) --functions $(CELL_MODELS) $(handoff_run) \
 		--list $(HANDOFF_REPORTS)/scan_chains.txt --summary doc/scan_chains.rst
 
-# flat timing of both levels, each mode and corner in a session of its own
+# flat timing of both levels, each mode and corner in a session of its own, on the sign-off folder
+# The sessions write their reports and endpoint slacks under the logs, and only the summary is handed off.
 # A report is removed before its run, so that a run that stops early leaves none for the summary to read.
+HANDOFF_FLAT := $(HANDOFF_LOGS)/flat
 handoff-flat:
-	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_FLAT)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
-			rm -f $(HANDOFF_REPORTS)/flat_$${mode}_$$corner.rpt; \
-			CORNER=$$corner MODE=$$mode PART_RESULTS=$(HANDOFF_PART) TOP_RESULTS=$(HANDOFF_TOP) \
-				REPORT=$(HANDOFF_REPORTS)/flat_$${mode}_$$corner.rpt \
-				$(call layout,fcb_top,flow/checks/flat_timing.tcl,$(HANDOFF_LOGS)/flat_$${mode}_$$corner.log) \
-				|| status=1; \
+			rm -f $(HANDOFF_FLAT)/flat_$${mode}_$$corner.rpt; \
+			CORNER=$$corner MODE=$$mode SIGNOFF=$(SIGNOFF_DIR) REPORT=$(HANDOFF_FLAT)/flat_$${mode}_$$corner.rpt \
+				$(call flat_session,$(HANDOFF_FLAT)/flat_$${mode}_$$corner.log) || status=1; \
 		done; \
 	done; \
-	python3 scripts/handoff/flat_summary.py --reports $(HANDOFF_REPORTS) --modes $(FLAT_MODES) \
+	python3 scripts/handoff/flat_summary.py --reports $(HANDOFF_FLAT) --modes $(FLAT_MODES) \
 		--corners $(FLAT_CORNERS) --out $(HANDOFF_REPORTS)/flat_summary.txt || status=1; \
 	exit $$status
 
@@ -87,7 +87,7 @@ handoff-scan-fault: $(CELL_MODELS)
 # a flat report with a line that the summary does not know
 handoff-flat-fault:
 	mkdir -p $(HANDOFF_FAULTS)/flat
-	sed '3a Corner: unknown' $(HANDOFF_REPORTS)/flat_func_ss.rpt > $(HANDOFF_FAULTS)/flat/flat_func_ss.rpt
+	sed '3a Corner: unknown' $(HANDOFF_FLAT)/flat_func_ss.rpt > $(HANDOFF_FAULTS)/flat/flat_func_ss.rpt
 	! python3 scripts/handoff/flat_summary.py --reports $(HANDOFF_FAULTS)/flat --modes func --corners ss \
 		--out $(HANDOFF_FAULTS)/flat/flat_summary.txt 2> $(HANDOFF_FAULTS)/flat/error.txt
 	cat $(HANDOFF_FAULTS)/flat/error.txt
