@@ -1,4 +1,4 @@
-027 Hold correlation of the router's extraction with sign-off, release 1.2
+029 Hold correlation of the router's extraction with sign-off, release 1.2
 ==========================================================================
 
 The router's hold repair times each level on its own extraction (``6_final.spef``), and sign-off times the
