@@ -24,19 +24,22 @@ bench: | $(BUILD)
 	signoff run signoff/fcb_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_fcb_top
 
 # every level from synthesis to GDS, the sign-off command on each level, partition first, and the
-# project's own checks on the final netlists with the flat timing of both levels. The own checks run beside
-# the top's sign-off on four of the cores. The flat timing waits for the top's sign-off, because it reads the
-# netlists and parasitics that sign-off writes and a sign-off run empties its folder first. Their log follows
-# its verdict.
+# project's own checks on the final netlists with the flat timing of both levels. The own checks and the
+# flat timing run beside the top's sign-off. The flat timing reads the netlists, parasitics and resolved
+# constraints that the top's run writes, so the old folder is removed first and each flat session waits for
+# its files. Their logs follow the verdict.
 signoff: gds | $(BUILD)
 	status=0; \
 	signoff run signoff/fcb_part.toml --record --out $(BUILD)/signoff/fcb_part || status=1; \
-	$(MAKE) checks CHECK_STAGE=6_final CHECK_THREADS=4 > $(BUILD)/own_checks.log 2>&1 & \
+	rm -rf $(BUILD)/signoff/fcb_top; \
+	$(MAKE) checks CHECK_STAGE=6_final CHECK_THREADS=3 > $(BUILD)/own_checks.log 2>&1 & \
 	checks=$$!; \
-	signoff run signoff/fcb_top.toml --record -j 11 --out $(BUILD)/signoff/fcb_top || status=1; \
+	$(MAKE) check-flat FLAT_WAIT=9000 FLAT_JOBS=2 FLAT_THREADS=2 > $(BUILD)/flat_checks.log 2>&1 & \
+	flat=$$!; \
+	signoff run signoff/fcb_top.toml --record -j 8 --out $(BUILD)/signoff/fcb_top || status=1; \
 	wait $$checks || status=1; \
-	$(MAKE) check-flat >> $(BUILD)/own_checks.log 2>&1 || status=1; \
-	cat $(BUILD)/own_checks.log; \
+	wait $$flat || status=1; \
+	cat $(BUILD)/own_checks.log $(BUILD)/flat_checks.log; \
 	exit $$status
 
 # the release bars on both levels; the partition first, since the top reads the partition's power from its run

@@ -225,12 +225,15 @@ check-targets-fault:
 # Each mode and corner runs in a timer session of its own, on the netlists, per-corner parasitics, resolved
 # top constraints and sequential libraries that sign-off wrote for both levels. SIGNOFF_DIR can name another
 # build's sign-off folder, which is only read. Any negative slack, any loaded net without parasitics, any
-# missing input and any unread report line fails.
+# missing input and any unread report line fails. With FLAT_WAIT a session waits for its files, so that the
+# check can run beside the top's sign-off; a session takes about 8 GB.
 FLAT := $(CHECKS)/flat
 FLAT_MODES ?= func mbist scan_shift
 FLAT_CORNERS ?= ss tt ff
 FLAT_TIMEOUT ?= 1800
 FLAT_THREADS ?= 4
+FLAT_JOBS ?= 2
+FLAT_WAIT ?= 0
 SIGNOFF_DIR ?= $(BUILD)/signoff
 flat_session = FLOW_HOME=$(FLOW_HOME) timeout $(FLAT_TIMEOUT) sta -threads $(FLAT_THREADS) -no_splash -exit \
 	flow/checks/flat_timing.tcl > $(1) 2>&1
@@ -238,22 +241,9 @@ flat_session = FLOW_HOME=$(FLOW_HOME) timeout $(FLAT_TIMEOUT) sta -threads $(FLA
 .PHONY: check-flat check-flat-fault check-flat-fault-spef check-flat-fault-nets check-flat-fault-clock \
 	check-flat-fault-sdc
 check-flat:
-	mkdir -p $(FLAT)
-	status=0; \
-	for mode in $(FLAT_MODES); do \
-		for corner in $(FLAT_CORNERS); do \
-			rm -f $(FLAT)/flat_$${mode}_$$corner.rpt $(FLAT)/flat_$${mode}_$$corner.tsv; \
-			CORNER=$$corner MODE=$$mode SIGNOFF=$(SIGNOFF_DIR) REPORT=$(FLAT)/flat_$${mode}_$$corner.rpt \
-				$(call flat_session,$(FLAT)/flat_$${mode}_$$corner.log) || status=1; \
-			grep -h '^parasitics:\|^FAIL' $(FLAT)/flat_$${mode}_$$corner.log || status=1; \
-			python3 scripts/checks/flat_slacks.py --slacks $(FLAT)/flat_$${mode}_$$corner.tsv \
-				--report $(FLAT)/flat_$${mode}_$$corner.rpt --top-netlist $(SIGNOFF_DIR)/fcb_top/layout/final.v \
-				|| status=1; \
-		done; \
-	done; \
-	python3 scripts/handoff/flat_summary.py --reports $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-		--out $(FLAT)/flat_summary.txt || status=1; \
-	exit $$status
+	python3 scripts/checks/flat_run.py --signoff $(SIGNOFF_DIR) --out $(FLAT) --modes $(FLAT_MODES) \
+		--corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) --timeout $(FLAT_TIMEOUT) \
+		--wait $(FLAT_WAIT)
 
 # bad inputs
 # Each runs func at SS and passes only when the session fails for the reason given. A bad sign-off folder

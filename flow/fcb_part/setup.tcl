@@ -10,10 +10,12 @@ set clock_layers M4-M6
 source flow/platform.tcl
 
 # hold repairs
-# Margins are in ps. The delay cells are freed for the hold repairs only, and the ECO prices every net
-# exactly.
-set route_hold_margin 9
-set eco_hold_margin 9
-set hold_signoff_margin 2
+# Margins are in ps, from the hold correlation of release 1.2 (clocking document). The router's extraction
+# reads hold up to 7 ps longer than sign-off's at FF, and a partition's hold reads the same flat as alone,
+# so the repairs on the router's parasitics keep 7 ps and the loop on sign-off's keeps none. The delay cells
+# are freed for the hold repairs only, and the ECO prices every net exactly.
+set route_hold_margin 7
+set eco_hold_margin 7
+set hold_signoff_margin 0
 set hold_delay_cells {HB*xp67_ASAP7*}
 set eco_extract_args -exact
