@@ -81,10 +81,26 @@ route-fcb_part: $(PART)/5_2_route.odb
 $(PART)/5_2_route.odb: $(PART)/4_cts.odb $(call stamped,flow/route.tcl)
 	$(call layout,fcb_part,flow/route.tcl,$(PART)/5_route.log)
 
+# SRAM clocks on the routed partition: each round measures the layout as sign-off extracts it, in OpenROAD,
+# and the layout tool then adjusts, routes and writes it, until the measure meets the targets.
+sram-fcb_part: $(PART)/5_2_sram.odb
+$(PART)/5_2_sram.odb: $(PART)/5_2_route.odb \
+		$(call stamped,flow/sram_clock.tcl flow/sram_clock_measure.tcl tests/cases/sram_clock_1.1.txt)
+	rm -f $@
+	from=5_2_route; \
+	for round in 1 2 3; do \
+		STAGE=$$from openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/sram_clock_measure.tcl \
+			> $(PART)/5_2_sram_measure_$$round.log 2>&1 || { tail -n 20 $(PART)/5_2_sram_measure_$$round.log; exit 1; }; \
+		SRAM_FROM=$$from SRAM_ROUND_TO=5_2_sram_$$round SRAM_LAST=$$((round == 3)) \
+			$(call layout,fcb_part,flow/sram_clock.tcl,$(PART)/5_2_sram_$$round.log) || exit 1; \
+		test -f $@ && break; \
+		from=5_2_sram_$$round; \
+	done
+
 # The partition's shift paths meet hold after the func round, so it has no scan_shift round.
 eco-fcb_part: $(PART)/5_3_eco.odb
-$(PART)/5_3_eco.odb: $(PART)/5_2_route.odb $(call stamped,flow/eco.tcl)
-	$(call layout,fcb_part,flow/eco.tcl,$(PART)/5_3_eco.log)
+$(PART)/5_3_eco.odb: $(PART)/5_2_sram.odb $(call stamped,flow/eco.tcl)
+	ECO_FROM=5_2_sram $(call layout,fcb_part,flow/eco.tcl,$(PART)/5_3_eco.log)
 
 final-fcb_part: $(PART)/6_final.odb
 $(PART)/6_final.odb: $(PART)/5_3_eco.odb $(call stamped,flow/final.tcl)
