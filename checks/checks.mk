@@ -27,7 +27,7 @@ check-scan: check-scan-part check-scan-top
 check-xprop: check-xprop-rtl-part check-xprop-rtl-top check-xprop-synth-part check-xprop-synth-top \
 	check-xprop-netlist-part check-xprop-netlist-top
 check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault \
-	check-pins-fault check-edges-fault
+	check-pins-fault check-edges-fault check-macro-clock-fault
 
 # cell models
 # Zero-delay models written from the slow-corner Liberty of the three thresholds. Flops and latches update
@@ -289,7 +289,7 @@ check-bumps-fault:
 
 # partition outline and pins
 # The partition's outline, pins and pin order are those of release 1.1, whose LEF gave the committed list.
-.PHONY: check-pins check-pins-fault check-macro-clock
+.PHONY: check-pins check-pins-fault check-macro-clock check-macro-clock-fault
 PART_LEF ?= $(PART_RESULTS)/views/fcb_part.lef
 PINS_EXPECTED := tests/cases/fcb_part_pins_1.1.txt
 
@@ -303,11 +303,22 @@ check-pins-fault:
 	! python3 scripts/checks/lef_pins.py $(CHECKS)/pins_fault/fcb_part.lef --macro fcb_part --against $(PINS_EXPECTED)
 
 # SRAM clock arrivals
-# Each SRAM's clock arrival at SS and FF, its gate's enable setup and the buffers ahead of its inputs, from
-# the final database.
+# Each SRAM's clock arrival at SS and FF against its 1.1 arrival, its gate's enable setup and the buffers
+# ahead of its inputs, from the final database. An arrival more than 10 ps from its target fails.
 check-macro-clock:
 	mkdir -p $(CHECKS)
 	REPORT=$(CHECKS)/macro_clock.rpt $(call layout,fcb_part,flow/checks/macro_clock.tcl,$(CHECKS)/macro_clock.log)
 	cat $(CHECKS)/macro_clock.rpt
+	@$(call passed,$(CHECKS)/macro_clock.rpt,SRAM CLOCK PASS)
+
+# a target table with the SS target of u_nav 30 ps later
+check-macro-clock-fault:
+	mkdir -p $(FAULTS)/macro_clock
+	awk '$$1 == "u_nav/u_ram" {$$2 = $$2 + 30} 1' tests/cases/sram_clock_1.1.txt > $(FAULTS)/macro_clock/targets.txt
+	! cmp -s $(FAULTS)/macro_clock/targets.txt tests/cases/sram_clock_1.1.txt
+	TARGETS=$(FAULTS)/macro_clock/targets.txt REPORT=$(FAULTS)/macro_clock/macro_clock.rpt \
+		$(call layout,fcb_part,flow/checks/macro_clock.tcl,$(FAULTS)/macro_clock/macro_clock.log)
+	grep '^SRAM CLOCK FAIL: u_nav/u_ram SS' $(FAULTS)/macro_clock/macro_clock.rpt
+	! grep -q '^SRAM CLOCK PASS' $(FAULTS)/macro_clock/macro_clock.rpt
 
 include checks/edges.mk

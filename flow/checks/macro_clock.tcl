@@ -38,8 +38,25 @@ proc buffers_before {iterm} {
   return $count
 }
 
-# clock arrival, gate enable setup and hold buffers of each SRAM
-set lines [list "macro clock_ss_ps clock_ff_ps gate_enable_setup_ps input_buffers"]
+# release 1.1 arrivals, read on the same extraction as this report
+set targets [dict create]
+set channel [open [expr {[info exists ::env(TARGETS)] ? $::env(TARGETS) : "tests/cases/sram_clock_1.1.txt"}]]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)$} $line -> macro ss ff]} {
+    error "unreadable target line: $line"
+  }
+  dict set targets $macro [list $ss $ff]
+}
+close $channel
+
+# clock arrival against target, gate enable setup and hold buffers of each SRAM
+set limit 10.0
+set lines [list "macro clock_ss_ps clock_ff_ps target_ss_ps target_ff_ps gate_enable_setup_ps input_buffers"]
+set misses {}
+set count 0
 set block [ord::get_db_block]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
@@ -66,7 +83,26 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       incr buffers [buffers_before $iterm]
     }
   }
-  lappend lines [format "%s %.1f %.1f %s %d" $name [arrival $name/clk ss] [arrival $name/clk ff] $setup $buffers]
+  set got [list [arrival $name/clk ss] [arrival $name/clk ff]]
+  if {![dict exists $targets $name]} {
+    error "no target for $name"
+  }
+  set target [dict get $targets $name]
+  lappend lines [format "%s %.1f %.1f %.1f %.1f %s %d" $name {*}$got {*}$target $setup $buffers]
+  foreach corner {SS FF} value $got reference $target {
+    if {abs($value - $reference) > $limit} {
+      lappend misses [format "%s %s %+.1f ps" $name $corner [expr {$value - $reference}]]
+    }
+  }
+  incr count
+}
+if {$count != [dict size $targets]} {
+  lappend misses "$count SRAMs against [dict size $targets] targets"
+}
+if {[llength $misses]} {
+  lappend lines "SRAM CLOCK FAIL: [join $misses {, }]"
+} else {
+  lappend lines "SRAM CLOCK PASS: $count macros within [format %.0f $limit] ps of their 1.1 arrival at SS and FF"
 }
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$results/${stage}_macro_clock.rpt"}]
 set channel [open $report w]
