@@ -85,7 +85,7 @@ $(PART)/5_2_route.odb: $(PART)/4_cts.odb $(call stamped,flow/route.tcl)
 # and the layout tool then adjusts, routes and writes it, until the measure meets the targets.
 sram-fcb_part: $(PART)/5_2_sram.odb
 $(PART)/5_2_sram.odb: $(PART)/5_2_route.odb \
-		$(call stamped,flow/sram_clock.tcl flow/sram_clock_measure.tcl tests/cases/sram_clock_1.1.txt)
+		$(call stamped,flow/sram_clock.tcl flow/sram_clock_measure.tcl flow/signoff_parasitics.tcl tests/cases/sram_clock_1.1.txt)
 	rm -f $@
 	from=5_2_route; \
 	for round in 1 2 3; do \

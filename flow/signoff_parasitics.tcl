@@ -1,22 +1,32 @@
 # one corner's views, a level's DEF and its parasitics as sign-off extracts them
-# The caller sets block_name, results, from (the DEF's stage) and spef, and CORNERS names the corner. The
+# The caller sets block_name, results, from (the DEF's stage) and spef, and CORNERS names the corners. The
 # wires are extracted unless the caller sets extract to 0 and the SPEF is there already.
-set corner $::env(CORNERS)
-set tag [dict get {ss SS tt TT ff FF} $corner]
+set corners $::env(CORNERS)
+set corner [lindex $corners 0]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source flow/read_lefs.tcl
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc scoped {corner} {
+  return [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+}
+foreach view_corner $corners {
+  set tag [dict get {ss SS tt TT ff FF} $view_corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}[scoped $view_corner] $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty {*}[scoped $view_corner] $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}[scoped $view_corner] $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach macro {fakeram7_64x256 fakeram_256x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-if {$block_name eq "fcb_top"} {
-  read_liberty [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/flow/fcb_part/views"}]/fcb_part_$corner.lib
+  foreach macro {fakeram7_64x256 fakeram_256x64} {
+    read_liberty {*}[scoped $view_corner] $lib_dir/$macro.lib
+  }
+  if {$block_name eq "fcb_top"} {
+    set part_views [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/flow/fcb_part/views"}]
+    read_liberty {*}[scoped $view_corner] $part_views/fcb_part_$view_corner.lib
+  }
 }
 read_def $results/$from.def
 
@@ -49,5 +59,7 @@ if {![info exists extract] || $extract} {
   error "no parasitics at $spef"
 }
 sta::set_path_divider |
-read_spef $spef
+foreach view_corner $corners {
+  read_spef {*}[scoped $view_corner] $spef
+}
 sta::set_path_divider /
