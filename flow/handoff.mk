@@ -29,23 +29,13 @@ handoff-scan: $(CELL_MODELS)
 		--models $(MODEL_PATHS) --functions $(CELL_MODELS) $(handoff_run) \
 		--list $(HANDOFF_REPORTS)/scan_chains.txt --summary doc/scan_chains.rst
 
-# flat timing of both levels, each mode and corner in a session of its own, on the sign-off folder
-# The sessions write their reports and endpoint slacks under the logs, and only the summary is handed off.
-# A report is removed before its run, so that a run that stops early leaves none for the summary to read.
-HANDOFF_FLAT := $(HANDOFF_LOGS)/flat
+# flat timing of both levels
+# The summary is that of make check-flat, which make signoff runs on the same layouts, and the check runs
+# here only where it has not passed. Its nine sessions take about 8 GB and 12 minutes each.
 handoff-flat:
-	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_FLAT)
-	status=0; \
-	for mode in $(FLAT_MODES); do \
-		for corner in $(FLAT_CORNERS); do \
-			rm -f $(HANDOFF_FLAT)/flat_$${mode}_$$corner.rpt; \
-			CORNER=$$corner MODE=$$mode SIGNOFF=$(SIGNOFF_DIR) REPORT=$(HANDOFF_FLAT)/flat_$${mode}_$$corner.rpt \
-				$(call flat_session,$(HANDOFF_FLAT)/flat_$${mode}_$$corner.log) || status=1; \
-		done; \
-	done; \
-	python3 scripts/handoff/flat_summary.py --reports $(HANDOFF_FLAT) --modes $(FLAT_MODES) \
-		--corners $(FLAT_CORNERS) --out $(HANDOFF_REPORTS)/flat_summary.txt || status=1; \
-	exit $$status
+	mkdir -p $(HANDOFF_REPORTS)
+	{ grep -q '^PASS flat timing' $(BUILD)/flat_checks.log && test -f $(FLAT)/flat_summary.txt; } || $(MAKE) check-flat
+	cp $(FLAT)/flat_summary.txt $(HANDOFF_REPORTS)/flat_summary.txt
 
 # static drop of each rail at each level, from the sign-off runs of the final layouts
 handoff-ir:
@@ -87,7 +77,7 @@ handoff-scan-fault: $(CELL_MODELS)
 # a flat report with a line that the summary does not know
 handoff-flat-fault:
 	mkdir -p $(HANDOFF_FAULTS)/flat
-	sed '3a Corner: unknown' $(HANDOFF_FLAT)/flat_func_ss.rpt > $(HANDOFF_FAULTS)/flat/flat_func_ss.rpt
+	sed '3a Corner: unknown' $(FLAT)/flat_func_ss.rpt > $(HANDOFF_FAULTS)/flat/flat_func_ss.rpt
 	! python3 scripts/handoff/flat_summary.py --reports $(HANDOFF_FAULTS)/flat --modes func --corners ss \
 		--out $(HANDOFF_FAULTS)/flat/flat_summary.txt 2> $(HANDOFF_FAULTS)/flat/error.txt
 	cat $(HANDOFF_FAULTS)/flat/error.txt
