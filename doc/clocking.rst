@@ -56,6 +56,58 @@ Margins and corners
 
 Every figure that rests on an SRAM view is an estimate, because the fakeram views are typical only.
 
+Hold repair
+-----------
+
+Hold must meet zero slack with the 10 ps uncertainty at every corner, on sign-off's extraction and timer.
+In a partition most short paths are scan links from one flop's ``QN`` to the next flop's ``SI``. Once the
+tree is built the chains are stitched again by clock leaf (``flow/scan/restitch.tcl``): a link between two
+flops of one leaf net shares the whole clock path, so it sees no skew and no derate on the clock, and its
+clock-to-output of about 42 ps at FF clears the 10 ps uncertainty and the 5 ps hold time without a buffer.
+The leaves are walked as a serpentine over one stripe a chain, and only the links between leaves, 570 of
+12,719 in a partition, see the tree's skew. Chains keep their ports, clock and length.
+
+The partition is then repaired in three steps, all in ps, the library's time unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Parasitics and timer
+     - Hold margin
+   * - clock tree
+     - placement estimate
+     - no hold repair
+   * - global route
+     - global routes, router's timer
+     - 7 ps
+   * - ECO after detailed routing
+     - router's extraction, every net priced exactly, router's timer
+     - 7 ps
+   * - loop on sign-off's parasitics (``5_4_hold``)
+     - OpenROAD's extraction with the via resistances, OpenSTA, every mode at SS, TT and FF
+     - 0 ps
+
+The margins come from two measured differences on the layouts of release 1.2. The hold correlation (run 029)
+timed every endpoint on the router's extraction and on sign-off's, in the same timer. At FF, where hold
+binds, sign-off's reading was shorter by up to 4.2 ps on scan links, 5.0 ps between flops, 4.8 ps at ports,
+4.1 ps at clock-gate enables and 6.9 ps at the SRAM inputs, so the repairs on the router's parasitics keep
+7 ps. The flat timing on sign-off's parasitics (run 030) read every endpoint inside a partition within
+0.05 ps of the partition alone, and the partition's pins at least 1.8 ps longer flat than alone, so the
+partition keeps no margin for its place in the top. The loop extracts and times the layout as sign-off
+does (the same OpenROAD session on sign-off's own parasitics reproduced sign-off's tables exactly, run 029),
+so it repairs to zero. Each of its rounds puts the smallest of the
+delay cells HB1xp67 to HB4xp67 that reaches zero before every endpoint still short, as long as setup at SS
+keeps 10 ps, and routes the change. The delay cells are barred by the platform's rule on weak ``*xp*`` cells
+and are freed for the hold repairs only, because one of them holds a short path as long as two or three
+BUFx2 in the area of one.
+
+The top keeps the repairs of release 1.2: 10 ps at the clock tree and at global route, 20 ps in the ECO on
+the router's parasitics, and no delay cells. Its port ECO swaps only the buffers that those repairs place, so
+a smaller margin would leave the 130 scenario and epoch inputs without range. The correlation read the
+top's flop to flop and scan hold up to 30 and 22.5 ps shorter in sign-off's extraction at FF, so a smaller
+margin at the top would also need a loop of its own.
+
 Clock trees
 -----------
 
@@ -73,6 +125,14 @@ later than the target at SS. Delay buffers ahead of the gate then close the rest
 corners nearer (``4_cts_macro_clock.rpt``). The read data registers sit behind their own gate
 ``u_rd_gate`` and get a branch of the tree like every other gated group.
 
+That step works on the placement estimate, and routing moved the macros' arrivals by up to 42 ps. From
+release 1.3 on, a stage after detailed routing (``flow/sram_clock.tcl``) finishes the job. Each round
+extracts the routed partition in OpenROAD as sign-off does, measures every macro's clock pin at SS and FF,
+and changes the delay buffers ahead of the gate and the size of the pin buffer until every macro lies within
+10 ps of its 1.1 arrival at both corners (``tests/cases/sram_clock_1.1.txt``). The changed clock nets are
+routed again and measured in the next round, and the hold ECO reads the result. ``make check-macro-clock``
+fails a layout with any macro further than 10 ps from its target.
+
 .. list-table::
    :header-rows: 1
 
@@ -82,6 +142,8 @@ corners nearer (``4_cts_macro_clock.rpt``). The read data registers sit behind t
      - leaf net, BUFx6f, macro pin
    * - 1.2
      - earlier tree net, delay buffers where needed, ``u_ram_gate`` (ICGx1), BUFx6f, macro pin
+   * - 1.3
+     - as 1.2, with the delay buffers and the pin buffer's size set after detailed routing
 
 .. list-table::
    :header-rows: 1

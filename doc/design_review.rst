@@ -5,8 +5,10 @@ The plan was read by reviewers who had only the requirements and the plan, and w
 cases through it. A second reading added cases D11 to D16. Release 1.1 adds the lost flag of the ring
 nodes: D17 is the case that asked for it, and D18 to D24 come from the same kind of reading of the 1.1
 specification, worked cycle by cycle against the node's handshake. Release 1.2 gates the SRAM clocks and
-read registers, and D25 to D27 come from a reading of its plan against the SRAM views. Each row gives the failing case, its
-severity, the fix now in the specification and the test or run that covers it.
+read registers, and D25 to D27 come from a reading of its plan against the SRAM views. Release 1.3 repairs
+hold at its cause to recover area, and D28 to D33 come from a reading of its plan with the released project
+and the sign-off command's help. Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +232,53 @@ severity, the fix now in the specification and the test or run that covers it.
        near its 1.1 arrival at SS and FF.
      - Run record of release 1.2 with each macro's clock arrival at SS and FF against 1.1, the buffers in
        front of the macros and the enable setup at each gate; clock edges in sign-off's electrical check
+   * - D28
+     - The hold ECO works on the router's extraction, and its margin came from a comparison of 130 top
+       inputs only. The router read ``epoch`` hold at FF as +4.1 ps where sign-off read -12.7 ps (run 024),
+       and no partition path was ever compared.
+     - serious
+     - Hold slack of the router's extraction compared with sign-off's at every hold endpoint of both
+       levels, every mode and corner, on the 1.2 layouts, and the margins set from that. Since the router's
+       extraction cannot take the via resistances, the partition's last repair is a loop that extracts and
+       times as sign-off does.
+     - Correlation record (run 029) with the distribution by endpoint class; sign-off hold at both levels
+       (run 032)
+   * - D29
+     - The alone-to-flat allowance sat at global route, so the last repair dropped it. A scan link padded
+       to +5 ps at global route reads +1 ps after routing, and flat timing could then read it negative.
+     - serious
+     - The last repair's margin is the sum of the extraction difference and the alone-to-flat
+       difference, both measured. The alone-to-flat difference was measured as zero inside a partition.
+     - Flat timing on sign-off's parasitics (runs 030 and 032)
+   * - D30
+     - Flat timing was read on the router's parasitics and without the partition's SRAM derate, so it
+       could pass what sign-off's parasitics fail.
+     - serious
+     - The flat check reads each level's final netlist, sign-off's per-corner parasitics (a partition's
+       with its instance path), the SRAM derate and the top's constraints as sign-off resolved them, in
+       OpenSTA. It ran first on the 1.2 layouts and gates every change of margins or boundary
+       constraints.
+     - ``make check-flat`` on the 1.2 layouts (run 030) and in ``make signoff`` (run 032); shown failing on
+       a missing SPEF, a missing constraint file, a partition SPEF with nets cut out and a clock of half
+       the period
+   * - D31
+     - Cutting the repair margin removes the top's port ECO's range, since its steps only resize or swap
+       the hold buffers that the repair rounds placed.
+     - serious
+     - The top keeps the repairs of release 1.2 and its port ECO; the new margins apply to the partition.
+     - The top's port windows in sign-off (run 032)
+   * - D32
+     - The SRAM clock target of a few ps is finer than the step can reach on the placement estimate, and
+       routing then moved the macros by up to 42 ps.
+     - minor
+     - A stage after detailed routing, on sign-off's extraction and before the hold ECO, brings every
+       macro within 10 ps of its 1.1 arrival at SS and FF.
+     - ``make check-macro-clock``, which fails beyond 10 ps; the per-macro table of run 032
+   * - D33
+     - The hold buffer count went by instance name, and the top had no baseline. Delay cells put in under
+       another name would not be counted.
+     - minor
+     - Buffers and delay cells on data nets are counted by cell type on the final netlist against the
+       synthesized one, and run 026's counts at both levels are recorded first.
+     - ``make check-buffers`` with the limits of 6,326 and 22,766 (run 029 records run 026's 13,326 and
+       22,766), shown failing on a truncated netlist, an unknown cell and a limit below the count

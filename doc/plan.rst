@@ -212,6 +212,20 @@ partitions and to the top's chains, and ``scan_out`` comes from a mux chain alon
 selected by ``scan_sel``. ``scan_en`` and ``test_mode`` each get a buffer tree, and ``test_mode``
 opens every clock gate.
 
+Hold buffers and area
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (run 026) added 13,326 buffers on data nets of a partition, 1,057 um2 of its 8,986 um2 of
+cells, against 12,777 flops. Three quarters of them sat on scan links, which the chains then stitched by
+location joined across clock leaves, and the repairs built every short path for about 30 ps of hold: a
+10 ps pad at global route, 20 ps in the ECO on the router's extraction, on top of the 10 ps of uncertainty
+that the constraints already hold. Release 1.3 repairs hold at its cause. The chains are stitched again by
+clock leaf once the tree is built, so that a link needs no buffer, the HB delay cells stand in for chains of
+buffers, and the margins are those that the correlation of the two extractions and the flat timing measured
+(*Clocking and boundary timing*, Hold repair). The goals are a partition at most 8,537 um2 of cells (5% below
+run 026) with at least 7,000 fewer added buffers, and a top no larger than in run 026. The RTL, ports,
+outline, pins, macro placement and top floorplan are those of release 1.2.
+
 Power
 -----
 
