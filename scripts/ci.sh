@@ -51,6 +51,9 @@ step cases git diff --exit-code --stat tests/cases
 step unit_mem sh tests/unit/mem/run.sh
 step unit_mem_faults sh tests/unit/mem/run.sh faults
 
+# endpoint comparison on its committed cases, and on bad ones
+step correlation_faults make check-correlation-fault
+
 # benches and layout side by side
 # The top bench takes 7 cores. The partition bench and then the partition's chain take the other 8, which
 # is what each layout run uses, so the two lanes never ask for more than the machine's 15 cores.
