@@ -179,7 +179,8 @@ proc hang_gate {sram gate leaf reference} {
   global delay_cells
   set name [$sram getName]
   set clock_pin [$gate findITerm CLK]
-  while {[$clock_pin getNet] ne "NULL" && [string match sram_clock_delay* [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
+  # The buffers sit in the gate's module, so their names carry its path.
+  while {[$clock_pin getNet] ne "NULL" && [string match */sram_clock_delay* [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
     remove_delay $clock_pin
   }
   if {[$clock_pin getNet] ne "NULL"} {
