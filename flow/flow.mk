@@ -81,8 +81,9 @@ route-fcb_part: $(PART)/5_2_route.odb
 $(PART)/5_2_route.odb: $(PART)/4_cts.odb $(call stamped,flow/route.tcl)
 	$(call layout,fcb_part,flow/route.tcl,$(PART)/5_route.log)
 
-# SRAM clocks on the routed partition: each round measures the layout as sign-off extracts it, in OpenROAD,
-# and the layout tool then adjusts, routes and writes it, until the measure meets the targets.
+# SRAM clocks on the routed partition
+# Each round measures the layout in OpenROAD as sign-off extracts it, and the layout tool then adjusts and
+# routes it, until every SRAM is within 10 ps of its target. The third round only measures, and fails there.
 sram-fcb_part: $(PART)/5_2_sram.odb
 $(PART)/5_2_sram.odb: $(PART)/5_2_route.odb \
 		$(call stamped,flow/sram_clock.tcl flow/sram_clock_measure.tcl tests/cases/sram_clock_1.1.txt)
