@@ -70,11 +70,11 @@ $(PART)/1_floorplan.odb: $(PART)/synth.v $(call stamped,flow/platform.tcl) $(cal
 	$(call layout,fcb_part,flow/fcb_part/floorplan.tcl,$(PART)/1_floorplan.log)
 
 place-fcb_part: $(PART)/3_place.odb
-$(PART)/3_place.odb: $(PART)/1_floorplan.odb $(call stamped,flow/place.tcl) $(call stamped,flow/scan/stitch.tcl)
+$(PART)/3_place.odb: $(PART)/1_floorplan.odb $(call stamped,flow/place.tcl) $(call stamped,flow/scan/stitch.tcl flow/scan/clock_port.tcl)
 	$(call layout,fcb_part,flow/place.tcl,$(PART)/3_place.log)
 
 cts-fcb_part: $(PART)/4_cts.odb
-$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamped,flow/cts.tcl flow/scan/restitch.tcl)
+$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamped,flow/cts.tcl flow/scan/restitch.tcl flow/scan/clock_port.tcl)
 	$(call layout,fcb_part,flow/cts.tcl,$(PART)/4_cts.log)
 
 route-fcb_part: $(PART)/5_2_route.odb
@@ -139,7 +139,8 @@ define hold_loop
 endef
 
 hold-fcb_part: $(PART)/5_4_hold.odb
-$(PART)/5_4_hold.odb: $(PART)/5_3_eco.odb $(call stamped,flow/hold_measure.tcl flow/hold_fix.tcl flow/signoff_parasitics.tcl)
+$(PART)/5_4_hold.odb: $(PART)/5_3_eco.odb $(call stamped,flow/hold_measure.tcl flow/hold_fix.tcl flow/signoff_parasitics.tcl \
+		flow/route_edits.tcl)
 	$(call hold_loop,fcb_part,$(PART),5_3_eco)
 
 final-fcb_part: $(PART)/6_final.odb
@@ -204,7 +205,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(PART)/views/fcb_part.lef $(call stamped
 	$(call layout,fcb_top,flow/fcb_top/floorplan.tcl,$(TOP)/1_floorplan.log)
 
 place-fcb_top: $(TOP)/3_place.odb
-$(TOP)/3_place.odb: $(TOP)/1_floorplan.odb $(call stamped,flow/place.tcl) $(call stamped,flow/scan/stitch.tcl)
+$(TOP)/3_place.odb: $(TOP)/1_floorplan.odb $(call stamped,flow/place.tcl) $(call stamped,flow/scan/stitch.tcl flow/scan/clock_port.tcl)
 	$(call layout,fcb_top,flow/place.tcl,$(TOP)/3_place.log)
 
 cts-fcb_top: $(TOP)/4_cts.odb
@@ -225,7 +226,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(call stamped,flow/eco.tcl)
 # then the chosen swaps made and routed
 eco-port-fcb_top: $(TOP)/5_5_port.odb
 $(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl flow/fcb_top/port_steps.tcl flow/fcb_top/port_measure.tcl \
-		flow/signoff_parasitics.tcl)
+		flow/signoff_parasitics.tcl flow/route_edits.tcl)
 	for corner in ss tt ff; do \
 		CORNERS=$$corner openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/fcb_top/port_measure.tcl \
 			> $(TOP)/5_5_port_measure_$$corner.log 2>&1 || { tail -n 20 $(TOP)/5_5_port_measure_$$corner.log; exit 1; }; \

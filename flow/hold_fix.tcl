@@ -95,29 +95,10 @@ if {![llength $added]} {
 }
 
 # legalise and route what changed
-detailed_placement
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-}
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/${to}_drc.rpt -verbose 1
-check_placement -verbose
+source flow/route_edits.tcl
+set routed [route_edits $before {} $results/${to}_drc.rpt]
 check_antennas -report_file $results/${to}_antenna.rpt
-puts "hold fix: [llength $added] delay cells added, [llength $nets] nets routed again"
+puts "hold fix: [llength $added] delay cells added, $routed nets routed again"
 
 write_db $results/$to.odb
 write_def $results/$to.def

@@ -262,21 +262,7 @@ if {$block_name eq "fcb_top"} {
 # scan chains
 # Each chain runs from its scan_in port through SI and QN to its scan_out port, holds at most 250 flops of one
 # clock, and never ends on a synchronizer's first stage. Every scan flop lies on exactly one chain.
-proc clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst getFirstInput]
-    }
-    set net [$input getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
+source flow/scan/clock_port.tcl
 
 # Repair puts buffers on these nets, so the search goes through buffers and inverters.
 proc scan_loads {net} {

@@ -128,28 +128,9 @@ foreach port {scan_en test_mode} {
 puts "port ECO: $resized buffers of the scan enable and test mode trees made BUFx6f"
 
 # legalise and route what changed
-detailed_placement
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[lsearch -exact $changed_cells $name] >= 0 || ([dict exists $before $name] && [dict get $before $name] ne [$inst getLocation])} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-}
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/${to}_drc.rpt -verbose 1
-check_placement -verbose
-puts "port ECO: [llength $changed_cells] cells changed, [llength $nets] nets routed again"
+source flow/route_edits.tcl
+set routed [route_edits $before $changed_cells $results/${to}_drc.rpt]
+puts "port ECO: [llength $changed_cells] cells changed, $routed nets routed again"
 check_antennas -report_file $results/${to}_antenna.rpt
 
 write_db $results/$to.odb

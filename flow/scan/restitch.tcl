@@ -6,21 +6,7 @@
 set block [ord::get_db_block]
 set chain_limit 250
 
-proc clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst getFirstInput]
-    }
-    set net [$input getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
+source flow/scan/clock_port.tcl
 
 proc location {inst} {
   lassign [$inst getLocation] x y

@@ -10,21 +10,7 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
 }
 set ring_chain [expr {$chain_count - 1}]
 
-proc clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst getFirstInput]
-    }
-    set net [$input getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
+source flow/scan/clock_port.tcl
 
 # flops by clock, synchronizer pairs as one unit
 set units {}
