@@ -12,9 +12,9 @@ TOP_RESULTS ?= $(BUILD)/flow/fcb_top
 CHECK_STAGE ?= 3_place
 PART_NETLIST ?= $(BUILD)/flow/fcb_part/$(CHECK_STAGE).v
 TOP_NETLIST ?= $(BUILD)/flow/fcb_top/$(CHECK_STAGE).v
-# The partition's chains are stitched again by clock leaf once the tree is built.
+# The chains are stitched again by clock leaf once the tree is built.
 PART_STITCHED ?= $(BUILD)/flow/fcb_part/$(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),scan_chains.txt,scan_chains_cts.txt)
-TOP_STITCHED ?= $(BUILD)/flow/fcb_top/scan_chains.txt
+TOP_STITCHED ?= $(BUILD)/flow/fcb_top/$(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),scan_chains.txt,scan_chains_cts.txt)
 PART_SYNTH ?= $(BUILD)/flow/fcb_part/synth.v
 TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
 

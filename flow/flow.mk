@@ -209,7 +209,7 @@ $(TOP)/3_place.odb: $(TOP)/1_floorplan.odb $(call stamped,flow/place.tcl) $(call
 	$(call layout,fcb_top,flow/place.tcl,$(TOP)/3_place.log)
 
 cts-fcb_top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamped,flow/fcb_top/cts.tcl)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamped,flow/fcb_top/cts.tcl flow/scan/restitch.tcl flow/scan/clock_port.tcl)
 	$(call layout,fcb_top,flow/fcb_top/cts.tcl,$(TOP)/4_cts.log)
 
 route-fcb_top: $(TOP)/5_2_route.odb

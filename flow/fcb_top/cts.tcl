@@ -482,6 +482,8 @@ foreach net [$block getNets] {
 }
 puts "clock network: $kept nets kept"
 
+source flow/scan/restitch.tcl
+
 # port budgets against the built tree
 # Timing is repaired on global routes as well, since the port windows count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -31,26 +31,62 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # chain heads and tails
-# The head is the net at the first flop's scan input. The tail is the input that leads to the scan_out port,
-# found by walking back through the port's buffers and the inverter pairs that repair put in.
+# The head is the net at the first flop's scan input. The tail is the input that takes the chain's last bit:
+# in a partition it leads to the scan_out port, and at the top to the chain's stage of the scan-out select
+# chain. It is found through the buffers and the inverter pairs that repair put in.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc tail_to_port {block index last} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set tail ""
+  while {$net ne [$last getNet]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return ""
+    }
+    set tail [[$driver getInst] findITerm A]
+    set net [$tail getNet]
+  }
+  return $tail
+}
+
+proc tail_to_select {last} {
+  foreach iterm [[$last getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    while {[is_repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      set loads [lmap load [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set load
+      }]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+    if {[string match u_scan_mux/* [$inst getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set heads {}
 set tails {}
 set domains {}
 dict for {index chain} $chains {
   dict set heads $index [[[lindex $chain 0] findITerm SI] getNet]
   set last [[lindex $chain end] findITerm QN]
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set tail ""
-  while {$net ne [$last getNet]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
-      error "scan restitch: scan_out\[$index\] does not lead back to its last flop"
-    }
-    set tail [[$driver getInst] findITerm A]
-    set net [$tail getNet]
+  set tail [tail_to_port $block $index $last]
+  if {$tail eq ""} {
+    set tail [tail_to_select $last]
   }
   if {$tail eq ""} {
-    error "scan restitch: scan_out\[$index\] is driven by its flop directly"
+    error "scan restitch: chain $index leads neither to scan_out\[$index\] nor to a scan-out select stage"
   }
   dict set tails $index $tail
   dict lappend domains [clock_port [[[lindex $chain 0] findITerm CLK] getNet]] $index
@@ -230,7 +266,7 @@ while {[llength $pending]} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
     set input [[[$driver getInst] findITerm A] getNet]
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
