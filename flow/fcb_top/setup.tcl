@@ -23,9 +23,11 @@ foreach corner $corners {
 set eco_setup_margin 20
 
 # hold repairs
-# Margins are in ps. The top keeps the repairs of release 1.2, since its port ECO works on the buffers that
-# they place.
+# Margins are in ps. The top keeps the margins of release 1.2, since its port ECO works on the buffers that
+# the repairs place and the correlation read the top's hold up to 30 ps shorter on sign-off's parasitics.
+# The delay cells are freed from global route on, so the 130 scenario and epoch paths still get their first
+# hold buffers, BUFx cells as in 1.2, at the clock tree stage.
 set route_hold_margin 10
 set eco_hold_margin 20
-set hold_delay_cells {}
+set hold_delay_cells {HB*xp67_ASAP7*}
 set eco_extract_args {}

@@ -32,8 +32,8 @@ close $channel
 
 # chain heads and tails
 # The head is the net at the first flop's scan input. The tail is the input that takes the chain's last bit:
-# in a partition it leads to the scan_out port, and at the top to the chain's stage of the scan-out select
-# chain. It is found through the buffers and the inverter pairs that repair put in.
+# in a partition the first repeater towards the scan_out port, and at the top the input of the chain's stage
+# of the scan-out select chain, found through the buffers and inverter pairs that repair put in.
 proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -53,23 +53,21 @@ proc tail_to_port {block index last} {
 }
 
 proc tail_to_select {last} {
-  foreach iterm [[$last getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    while {[is_repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
-      set loads [lmap load [[[$inst getFirstOutput] getNet] getITerms] {
-        if {[$load getIoType] ne "INPUT"} continue
-        set load
-      }]
-      if {[llength $loads] != 1} {
-        break
+  set pending [list [$last getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
       }
-      set inst [[lindex $loads 0] getInst]
-    }
-    if {[string match u_scan_mux/* [$inst getName]]} {
-      return $iterm
+      if {[string match u_scan_mux/* [$inst getName]]} {
+        return $iterm
+      }
+      if {[is_repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      }
     }
   }
   return ""
