@@ -102,11 +102,13 @@ keeps 10 ps, and routes the change. The delay cells are barred by the platform's
 and are freed for the hold repairs only, because one of them holds a short path as long as two or three
 BUFx2 in the area of one.
 
-The top keeps the repairs of release 1.2: 10 ps at the clock tree and at global route, 20 ps in the ECO on
-the router's parasitics, and no delay cells. Its port ECO swaps only the buffers that those repairs place, so
-a smaller margin would leave the 130 scenario and epoch inputs without range. The correlation read the
-top's flop to flop and scan hold up to 30 and 22.5 ps shorter in sign-off's extraction at FF, so a smaller
-margin at the top would also need a loop of its own.
+The top keeps the margins of release 1.2: 10 ps at the clock tree and at global route and 20 ps in the ECO
+on the router's parasitics. Its port ECO swaps only the buffers that those repairs place, so a smaller
+margin would leave the 130 scenario and epoch inputs without range. The correlation read the top's flop to
+flop and scan hold up to 30 and 22.5 ps shorter in sign-off's extraction at FF, so a smaller margin at the
+top would also need a loop of its own. The top's chains are stitched again by leaf like the partition's,
+and the delay cells are freed from global route on. The port paths get their first hold buffers at the
+clock tree stage, as BUFx cells as in 1.2.
 
 Clock trees
 -----------
