@@ -45,3 +45,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,both,signoff,all,-32.9,,,,,,,"make signoff of 388eb5b on a clean clone: SIGNOFF PASS fcb_part (28; 23.772 mW, logic 8.782); top slack failed at epoch (-32.9 ps SS) since the port measure left 2,000 nets unannotated; stopped during the top's DRC"
 026,both,signoff,all,13.6,0,4.7,,0,,,"make signoff of 3a36a9b on a clean clone, 94 min: SIGNOFF PASS fcb_part (28) and fcb_top (29) with the power goals; partition 23.772 mW (logic 8.782), top 194.65 mW; own checks (scan, four-state with SRAM clocks and enables, MBIST, targets, pins, edges) and flat timing (+25.7/+5.4 ps) pass"
 027,both,hand-off,all,,,,,,,,"make handoff of 1.2 after run 026 on its build: views and reports in 3 min 12 s, exit 0; pin and scan tables written with HANDOFF_RUN=026"
+028,both,release,all,13.6,,4.7,,0,,,"make release of 1.2 on a clean clone of 833386c, empty build, 2 h 15 min: SIGNOFF PASS fcb_part (29) and fcb_top (30), goals and record passing; figures equal run 026"
