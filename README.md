@@ -70,7 +70,7 @@ is smaller. The logic saving (1.21 mW a partition) comes from the 832 read regis
 branches behind their new gates. Each macro's clock pin is driven by its gate through the BUFx6f of 1.1,
 and a step after the tree hangs the gate on an earlier tree net, with delay buffers, near the arrival that
 1.1's structure gives on the same tree. The chosen nets, per-macro arrivals against 1.1, the hold buffers in
-front of the macros and the enable setup at each gate are in `runs/025-make-signoff-1.2.rst`. The layouts
+front of the macros and the enable setup at each gate are in `runs/026-make-signoff-1.2.rst`. The layouts
 are shown in `doc/images/`; the partition's pin table and the scan chain list are those of `make handoff`.
 
 ## Open items
