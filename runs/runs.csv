@@ -46,3 +46,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 026,both,signoff,all,13.6,0,4.7,,0,,,"make signoff of 3a36a9b on a clean clone, 94 min: SIGNOFF PASS fcb_part (28) and fcb_top (29) with the power goals; partition 23.772 mW (logic 8.782), top 194.65 mW; own checks (scan, four-state with SRAM clocks and enables, MBIST, targets, pins, edges) and flat timing (+25.7/+5.4 ps) pass"
 027,both,hand-off,all,,,,,,,,"make handoff of 1.2 after run 026 on its build: views and reports in 3 min 12 s, exit 0; pin and scan tables written with HANDOFF_RUN=026"
 028,both,release,all,13.6,,4.7,,0,,,"make release of 1.2 on a clean clone of 833386c, empty build, 2 h 15 min: SIGNOFF PASS fcb_part (29) and fcb_top (30), goals and record passing; figures equal run 026"
+029,both,correlation,all,,,,,,,,"hold and setup of the router's extraction against sign-off's at every endpoint of the run 026 layouts; sign-off shorter in hold in every class, partition worst -6.9 ps at FF (SRAM inputs), top -30.0 ps; buffers on data nets of run 026 counted by type: 13,326 partition, 22,766 top"
+030,both,flat,func,13.6,,4.7,,,,,"flat timing of the run 026 layouts on sign-off's netlists, parasitics and resolved top constraints in OpenSTA: func SS/TT/FF +13.6/+140.2/+211.8 setup, +24.8/+8.6/+4.7 hold; inside a partition flat equals alone; the first version failed top input hold by 10.2 ps from a partition reference register"
+031,both,development,func,34.1,,7.7,,,8206.1,,"release 1.3 flow on both levels: partition 3,613 buffers added (run 026: 13,326), 8,206.1 um2, hold +7.67 ps FF and setup +34.13 ps SS on sign-off's extraction; top 21,456 added, 3,222.8 um2, epoch +13.1 ps setup SS and +4.9 ps hold FF"
