@@ -2,9 +2,57 @@ Releases
 ========
 
 Each release is a commit of this repository, and ``make release`` on that commit rebuilds and judges it.
-Release 1.2 is described in the README, and the releases before it below. From release 1.2 on, the change of
+Release 1.3 is described in the README, and the releases before it below. From release 1.2 on, the change of
 release 1.1 is part of ``rtl/`` and ``tb/``, and the ECO files that this section names for 1.1 exist only
 at commit ``23fa772`` and before.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``3a36a9b``, signed off by ``make signoff`` from a clean clone (run 026: SIGNOFF PASS
+``fcb_part``, 28 passed, and ``fcb_top``, 29 passed). ``make release`` on a clean clone of ``833386c``, whose
+flow inputs are the same, rebuilt both levels and passed the release bars with the same figures (run 028),
+and ``make handoff`` ran on the build of run 026 (run 027).
+
+Release 1.2 is the first power recovery of the block. In release 1.1 each SRAM was clocked in every cycle,
+and its view charges 1.345 pJ on every clock edge whether or not the macro is selected, so each macro cost
+2.71 mW of clock energy, 19.0 mW a partition, while the schedules select the seven on about 1.36 cycles a
+clock. In 1.2 each memory wrapper gates its macro's clock with the chip enable after the BIST collar, and
+its read register loads only in the cycle after a read from a second gate on the registered read select.
+``test_mode`` opens both gates. Function, ports, TAPS 12, the partition's outline, pins and pin order, the
+macro placement and the top floorplan are those of 1.1, and both levels were built again through the
+whole flow. Release 1.1's change is part of ``rtl/`` and ``tb/``, whose benches are locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT on the workload
+     - 1.1 (run 021)
+     - 1.2 (run 026)
+   * - partition
+     - 40.414 mW
+     - 23.772 mW
+   * - of which the seven SRAMs (estimate)
+     - 30.424 mW
+     - 14.990 mW
+   * - of which the logic
+     - 9.990 mW
+     - 8.782 mW
+   * - clock tree, registers, combinational
+     - 3.388, 5.114, 1.489 mW
+     - 3.021, 4.228, 1.533 mW
+   * - top
+     - 327.48 mW
+     - 194.65 mW
+
+The SRAM part of the saving (15.43 mW a partition, about 123 mW at the top) is an estimate, because the
+abstract view charges a deselected edge like an access and a compiled SRAM spends less on one. The logic
+saving (1.21 mW a partition) comes from the 832 read registers and the clock-tree branches behind their new
+gates. Each macro's clock pin is driven by its gate through the BUFx6f of 1.1, and a step after the tree
+hangs the gate on an earlier tree net, with delay buffers, near the arrival that 1.1's structure gives on
+the same tree. The chosen nets, per-macro arrivals against 1.1, the hold buffers in front of the macros and
+the enable setup at each gate are in ``runs/026-make-signoff-1.2.rst``. The 1.2 figures of flat timing
+named there were read on the router's parasitics; on sign-off's they are those of run 030.
 
 Release 1.1
 -----------
