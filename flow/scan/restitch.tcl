@@ -32,16 +32,29 @@ close $channel
 
 # chain heads and tails
 # The head is the net at the first flop's scan input. The tail is the input that takes the chain's last bit:
-# in a partition the first repeater towards the scan_out port, and at the top the input of the chain's stage
+# in a partition the input of the scan_out port's own repeaters, and at the top the input of the chain's stage
 # of the scan-out select chain, found through the buffers and inverter pairs that repair put in.
 proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
+proc sinks {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Repair may feed the port from a net that functional logic shares, through an inverter of that logic. The
+# walk back stops at the first net with another load, and the tail is the input of the port's own repeaters
+# there, so that no functional connection is moved. The chain's polarity at the port may change.
 proc tail_to_port {block index last} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set tail ""
-  while {$net ne [$last getNet]} {
+  while {$net ne [$last getNet] && ($tail eq "" || [sinks $net] == 1)} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
       return ""
