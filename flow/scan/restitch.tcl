@@ -32,8 +32,8 @@ close $channel
 
 # chain heads and tails
 # The head is the net at the first flop's scan input. The tail is the input that takes the chain's last bit:
-# in a partition the input of the scan_out port's own repeaters, and at the top the input of the chain's stage
-# of the scan-out select chain, found through the buffers and inverter pairs that repair put in.
+# in a partition the input of the scan_out port's own repeaters, and at the top the inputs of the chain's
+# stage of the scan-out select chain, found through the buffers and inverter pairs that repair put in.
 proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -65,7 +65,9 @@ proc tail_to_port {block index last} {
   return $tail
 }
 
+# The select stage may take the chain's bit on more than one input.
 proc tail_to_select {last} {
+  set found {}
   set pending [list [$last getNet]]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -76,14 +78,13 @@ proc tail_to_select {last} {
         continue
       }
       if {[string match u_scan_mux/* [$inst getName]]} {
-        return $iterm
-      }
-      if {[is_repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend found $iterm
+      } elseif {[is_repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
         lappend pending [[$inst getFirstOutput] getNet]
       }
     }
   }
-  return ""
+  return $found
 }
 
 set heads {}
@@ -96,7 +97,7 @@ dict for {index chain} $chains {
   if {$tail eq ""} {
     set tail [tail_to_select $last]
   }
-  if {$tail eq ""} {
+  if {![llength $tail]} {
     error "scan restitch: chain $index leads neither to scan_out\[$index\] nor to a scan-out select stage"
   }
   dict set tails $index $tail
@@ -236,9 +237,10 @@ dict for {index chain} $chains {
     dict set old_nets [[$pin getNet] getName] 1
     $pin disconnect
   }
-  set tail [dict get $tails $index]
-  dict set old_nets [[$tail getNet] getName] 1
-  $tail disconnect
+  foreach tail [dict get $tails $index] {
+    dict set old_nets [[$tail getNet] getName] 1
+    $tail disconnect
+  }
 }
 set report [open $results/scan_chains_cts.txt w]
 dict for {index chain} [lsort -integer -stride 2 -index 0 $new_chains] {
@@ -252,7 +254,9 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $new_chains] {
     set previous [$output getNet]
     puts $report "$index [$inst getName]"
   }
-  [dict get $tails $index] connect $previous
+  foreach tail [dict get $tails $index] {
+    $tail connect $previous
+  }
 }
 close $report
 

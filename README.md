@@ -45,33 +45,29 @@ Figures below name the run that made them, and each run's record in `runs/` name
 Every figure that rests on the SRAM views is an estimate, because those views are abstract and typical
 only; the integration notes list them.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the first power recovery of the block. In release 1.1 each SRAM was clocked in every cycle,
-and its view charges 1.345 pJ on every clock edge whether or not the macro is selected, so each macro cost
-2.71 mW of clock energy, 19.0 mW a partition, while the schedules select the seven on about 1.36 cycles a
-clock. In 1.2 each memory wrapper gates its macro's clock with the chip enable after the BIST collar, and
-its read register loads only in the cycle after a read from a second gate on the registered read select.
-`test_mode` opens both gates. Function, ports, TAPS 12, the partition's outline, pins and pin order, the
-macro placement and the top floorplan are those of 1.1, and both levels were built again through the
-whole flow. Release 1.1's change is now part of `rtl/` and `tb/`, whose benches are locked.
+Release 1.3 is the first area recovery of the block: a new revision of both levels with the RTL, function,
+TAPS 12, ports, partition outline, pins and pin order, macro placement, top floorplan and locked benches of
+1.2. Only the layout flow, the checks and the boundary model of the flat timing changed. Release 1.2 added
+13,326 buffers on data nets of a partition against 12,777 flops, three quarters of them on scan links, and
+built every short path for about 30 ps of hold against the 10 ps that the specification asks.
 
-| Power at TT on the workload | 1.1 (run 021) | 1.2 (run 026) |
-|---|---|---|
-| partition | 40.414 mW | 23.772 mW |
-| of which the seven SRAMs (estimate, see below) | 30.424 mW | 14.990 mW |
-| of which the logic | 9.990 mW | 8.782 mW |
-| clock tree, registers, combinational | 3.388, 5.114, 1.489 mW | 3.021, 4.228, 1.533 mW |
-| top | 327.48 mW | 194.65 mW |
+- Each level's scan chains are stitched again by clock leaf once its tree is built, so that a link joins
+  flops of one leaf and needs no hold buffer (570 of a partition's 12,719 links join two leaves).
+- The partition's repairs keep 7 ps of hold on the router's parasitics, the largest difference that the
+  correlation of the two extractions measured at FF (run 029), and a last loop extracts and times the layout
+  as sign-off does, in every mode and corner, and puts a delay cell before any endpoint short of zero. Flat
+  hold inside a partition equals its hold alone (run 030), so no margin is kept for it. The HB delay cells
+  are freed for the hold repairs of both levels. The top keeps 1.2's margins for its port ECO.
+- A stage after detailed routing brings every SRAM clock pin within 10 ps of its 1.1 arrival at SS and FF.
+- Flat timing now reads sign-off's netlists, per-corner parasitics and resolved top constraints, with the
+  partition's SRAM derate, in OpenSTA (run 030), and buffers are counted by cell type (`make check-buffers`).
 
-The SRAM part of the saving (15.43 mW a partition, about 123 mW at the top) is an estimate: the abstract
-view charges a deselected edge like an access, and a compiled SRAM spends less on one, so its real saving
-is smaller. The logic saving (1.21 mW a partition) comes from the 832 read registers and the clock-tree
-branches behind their new gates. Each macro's clock pin is driven by its gate through the BUFx6f of 1.1,
-and a step after the tree hangs the gate on an earlier tree net, with delay buffers, near the arrival that
-1.1's structure gives on the same tree. The chosen nets, per-macro arrivals against 1.1, the hold buffers in
-front of the macros and the enable setup at each gate are in `runs/026-make-signoff-1.2.rst`. The layouts
-are shown in `doc/images/`; the partition's pin table and the scan chain list are those of `make handoff`.
+The margins and their derivation are in `doc/clocking.rst` (Hold repair), the steps in
+`runs/031-area-development-1.3.rst`, and the sign-off run in `runs/032-make-signoff-1.3.rst`.
+
+@@TABLE13@@
 
 ## Open items
 
