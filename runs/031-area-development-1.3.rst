@@ -82,4 +82,9 @@ broadcast paths. Freeing the delay cells from global route on, with the tree sta
 the port paths, brought the top to 21,456 added cells and 3,222.8 um2, and the port ECO to ``epoch`` setup
 +13.1 ps at SS and hold +4.9 ps at FF, the least margins of all 130 paths.
 
-Not checked here: sign-off of these builds; run 032 signs off the same flow from a clean clone.
+These top figures come from the first version of the top's restitch, which moved only one of the two
+select-stage inputs that take a chain's last bit, so that build's top chains did not shift (found in run
+032). With that fixed, the clean run's top placed one gated group of spine registers far wider and its
+tree and port windows came out worse (run 032).
+
+Not checked here: sign-off of these builds; run 032 signs off the flow from a clean clone.
