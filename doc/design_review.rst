@@ -265,8 +265,9 @@ specification and the test or run that covers it.
      - Cutting the repair margin removes the top's port ECO's range, since its steps only resize or swap
        the hold buffers that the repair rounds placed.
      - serious
-     - The top keeps the repairs of release 1.2 and its port ECO; the new margins apply to the partition.
-     - The top's port windows in sign-off (run 032)
+     - The top keeps the margins of release 1.2 and its port ECO; the new margins apply to the partition.
+     - The top's port windows in sign-off; in run 032 ``epoch`` missed hold by 4.7 ps at FF, for a cause
+       in the top's clock tree (open)
    * - D32
      - The SRAM clock target of a few ps is finer than the step can reach on the placement estimate, and
        routing then moved the macros by up to 42 ps.

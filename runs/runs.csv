@@ -49,3 +49,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,both,correlation,all,,,,,,,,"hold and setup of the router's extraction against sign-off's at every endpoint of the run 026 layouts; sign-off shorter in hold in every class, partition worst -6.9 ps at FF (SRAM inputs), top -30.0 ps; buffers on data nets of run 026 counted by type: 13,326 partition, 22,766 top"
 030,both,flat,func,13.6,,4.7,,,,,"flat timing of the run 026 layouts on sign-off's netlists, parasitics and resolved top constraints in OpenSTA: func SS/TT/FF +13.6/+140.2/+211.8 setup, +24.8/+8.6/+4.7 hold; inside a partition flat equals alone; the first version failed top input hold by 10.2 ps from a partition reference register"
 031,both,development,func,34.1,,7.7,,,8206.1,,"release 1.3 flow on both levels: partition 3,613 buffers added (run 026: 13,326), 8,206.1 um2, hold +7.67 ps FF and setup +34.13 ps SS on sign-off's extraction; top 21,456 added, 3,222.8 um2, epoch +13.1 ps setup SS and +4.9 ps hold FF"
+032,both,signoff,all,7.5,,-4.7,,0,8174.9,,"make signoff of b131f76 on a clean clone: SIGNOFF PASS fcb_part (28; 8,174.9 um2, 3,571 cells added, setup +41.5 / hold +6.1 ps, 23.66 mW); fcb_top failed slack (epoch hold -4.7 ps FF) and electrical (ring_rst_n without buffer); own checks pass; flat fails only at epoch"

@@ -2,20 +2,20 @@ name,figure,value
 fcb_part,bench_l1_cycles_per_sample,56
 fcb_part,bench_l2_cycles_per_sample,72
 fcb_part,bench_mbist_cycles,5379
-fcb_part,cell_area_um2,8986.46
+fcb_part,cell_area_um2,8174.87
 fcb_part,core_area_um2,26877.6
 fcb_part,die_area_um2,28312.7
 fcb_part,excepted_endpoints,798
 fcb_part,exceptions,10
-fcb_part,hold_slack_ns,0.018828
-fcb_part,logic_power_mw,8.78217
+fcb_part,hold_slack_ns,0.006139
+fcb_part,logic_power_mw,8.67211
 fcb_part,max_delays_ns,0.992
 fcb_part,period_ns,0.992
-fcb_part,power_mw,23.7718
-fcb_part,setup_slack_ns,0.031591
+fcb_part,power_mw,23.662
+fcb_part,setup_slack_ns,0.041514
 fcb_part,synth_cells,39479
 fcb_part,timed_endpoints,80499
-fcb_part,wire_length_um,316404
+fcb_part,wire_length_um,324450
 fcb_part_eco,bench_l1_cycles_per_sample,56
 fcb_part_eco,bench_l2_cycles_per_sample,72
 fcb_part_eco,bench_mbist_cycles,5379

@@ -12,35 +12,41 @@ memory BIST and scan.
 
 ## Status
 
-Release 1.2 is **signed off** by `make signoff` at both levels; its release run is open. One `make signoff` from a clean clone of commit `3a36a9b` with an empty build
-folder (run 026) built both levels from synthesis to GDS and ended in SIGNOFF PASS for `fcb_part`
-(28 passed) and `fcb_top` (29 passed), with the power goals of both levels passing and the
-project's own checks passing on the final netlists. `make handoff` on the same build wrote the 1.2 views and reports in 3 min 12 s, and the pin and scan tables in `doc/` come from it. The release bars (`make release`) have not been run on 1.2. Releases 1.0 (commit `dbd7e5a`) and
-1.1 (commit `23fa772`) stay signed off and buildable (`doc/releases.rst`). `signoff/pending` is empty.
+Release 1.2 is **signed off** and released: `make signoff` on a clean clone of `3a36a9b` (run 026) and
+`make release` on a clean clone of `833386c` (run 028) ended in SIGNOFF PASS at both levels, and
+`make handoff` ran on the build of run 026 (run 027). Releases 1.0 (`dbd7e5a`) and 1.1 (`23fa772`) stay
+signed off and buildable (`doc/releases.rst`).
+
+Release 1.3 (area recovery) is **not signed off**. One `make signoff` from a clean clone of `b131f76`
+(run 032) ended in SIGNOFF PASS for `fcb_part` (28 passed) with its area goal (8,174.9 um2, 9.0% below
+1.2) and SIGNOFF FAIL for `fcb_top`: hold at `epoch` (-2.4 ps at TT, -4.7 ps at FF) and one port without a buffer (`ring_rst_n`). The partition's figures below are release 1.3's; the top's are given where run 032
+measured them. `make release` and `make handoff` have not been run on 1.3. `signoff/pending` is empty.
 Figures below name the run that made them, and each run's record in `runs/` names its commit.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| partition power at TT, workload | at most 26 mW | 23.77 mW (1.1: 40.41 mW) | run 026 |
-| partition power outside the SRAMs | at least 10% below 9.990 mW (run 021) | 8.782 mW, 12.1% below | run 026 |
-| top power at TT, workload | at most 213 mW | 194.65 mW (1.1: 327.48 mW) | run 026 |
-| SRAM clock and read register edges | equal to selected and read cycles, every cycle | equal for all 7 and 56 macros | `make check-edges`, run 026 |
-| core clock, partition | 0.992 ns at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | setup +31.6 ps at SS, hold +18.8 ps at FF, every mode | run 026 |
-| core clock, top | the same, port budgets from the mean clock arrival | setup +13.6 ps at SS at `epoch`, hold +4.7 ps at FF at `scen_data[120]`, every mode (1.1: +5.6 and +3.0 ps) | run 026 |
-| flat timing, both levels | no negative slack | setup +25.7 ps (SS), hold +5.4 ps (FF), every mode | `make check-flat`, run 026 |
-| boundary clock phase (mean `clk` arrival at the top) | the windows of the clocking document | 1.261 / 0.963 / 0.783 ns at SS / TT / FF | run 026 |
-| static IR drop | 3% of a rail, 0.8% partition, 2.2% top | 0.20% partition; top 1.14% | run 026 |
-| sample rate L1 / L2, MBIST | 56 / 72 cycles a sample, MBIST under 40,000 cycles | 56 / 72; MBIST 5,385 at the top and 5,379 at a partition, as in 1.1 | run 026 |
-| partition outline and pins | those of 1.1 | 28,312.7 um2, 360 pins in order equal to the 1.1 LEF | `make check-pins`, run 026 |
-| partition utilization | 53% | 58.4% after the tree and repairs (1.1: 58.4%) | run 026 |
-| scan chains | at most 250 flops, none across a boundary | 223 partition, 89 top, none across | `make checks`, run 026 |
-| SLVT share | at most 32% of cells | 4.1% partition, 7.8% top | run 026 |
-| coverage | 90% of lines and branches | partition 100% / 99.72%, top 99.6% / 99.3% | run 026 |
-| mutants | 85% of all, 70% of control | partition 90% and 95% (1.1: 86.7% and 95%), top 90% and 80% (1.1: 90% and 80%) | run 026 |
-| cells | 56,000 partition and 28,000 top ceilings | 39,479 and 7,141 synthesized | run 026 |
-| die area | at most 28,313 um2 partition, 318,800 um2 top | 28,312.7 and 318,800 um2 | run 026 |
+| partition cell area | at most 8,537 um2 (5% below 1.2's 8,986.5) | 8,174.9 um2 (-9.0%) | run 032 |
+| buffers and delay cells added on data nets, partition | at most 6,326 (7,000 below 1.2's 13,326) | 3,571 (1.2: 13,326) | `make check-buffers`, run 032 |
+| top cell area, buffers added on data nets | at most 3,373.65 um2 and 22,766 (run 026) | 22,395 cells added (limit met); about 3,264 um2 of cells on the router's database, sign-off's figure open | run 032 |
+| partition power at TT, workload | at most 26 mW, logic at most 8.991 mW | 23.66 mW, logic 8.672 mW | run 032 |
+| top power at TT, workload | at most 213 mW | not measured (top sign-off not passed) | run 032 |
+| core clock, partition | 0.992 ns at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | setup +41.5 ps at SS (1.2: +31.6), hold +6.1 ps at FF, every mode | run 032 |
+| core clock, top | the same, port budgets from the mean clock arrival; port windows at least 1.2's +13.6 / +4.7 ps | not met: `epoch` hold -3.0 ps at FF with setup +8.4 ps at SS after the port ECO; every other input at least +10.0 ps hold | run 032 |
+| flat timing on sign-off's parasitics | no negative slack, every mode and corner | not met on 1.3: `epoch` hold -2.4 ps at TT and -4.7 ps at FF; inside a partition at least +13.1 ps at TT (1.2 func: +13.6 / +4.7 ps) | `make check-flat`, runs 030 and 032 |
+| SRAM clock arrival | within 10 ps of 1.1 at SS and FF | within 6.4 ps at SS and 5.0 ps at FF | SRAM clock stage and `make check-macro-clock`, run 032 |
+| boundary clock phase (mean `clk` arrival at the top) | 1.26 to 1.32 ns at SS (clocking document) | not met: about 1.46 ns at SS, the reference register of the port budgets in run 032 | run 032 |
+| static IR drop | 3% of a rail, 0.8% partition, 2.2% top | 0.26% partition; top not measured in 1.3 (1.2: 1.14%) | run 032 |
+| sample rate L1 / L2, MBIST | 56 / 72 cycles a sample, MBIST under 40,000 cycles | 56 / 72; MBIST 5,379 at a partition | run 032 |
+| partition outline and pins | those of 1.1 | 28,312.7 um2; 360 pins in order equal to the 1.1 LEF (`make check-pins`) | run 032 |
+| partition utilization | 53% | 55.4% after routing (1.2: 58.4%) | run 032 |
+| scan chains | at most 250 flops, none across a boundary | 223 partition, 89 top | run 032 |
+| SLVT share | at most 32% of cells | 4.1% partition, 7.8% top (synthesized netlists, as in 1.2) | run 026 |
+| coverage | 90% of lines and branches | partition 100% / 99.72% | run 032 |
+| mutants | 85% of all, 70% of control | partition 90% and 95% | run 032 |
+| cells | 56,000 partition and 28,000 top ceilings | 39,479 and 7,141 synthesized | run 032 |
+| die area | at most 28,313 um2 partition, 318,800 um2 top | 28,312.7 and 318,800 um2 | run 032 |
 
 Every figure that rests on the SRAM views is an estimate, because those views are abstract and typical
 only; the integration notes list them.
@@ -67,39 +73,59 @@ built every short path for about 30 ps of hold against the 10 ps that the specif
 The margins and their derivation are in `doc/clocking.rst` (Hold repair), the steps in
 `runs/031-area-development-1.3.rst`, and the sign-off run in `runs/032-make-signoff-1.3.rst`.
 
-@@TABLE13@@
+| Figure | 1.2 (run 026) | 1.3 (run 032) |
+|---|---|---|
+| partition cells | 8,986.5 um2 | 8,174.9 um2 |
+| partition buffers and delay cells added on data nets | 13,326 (1,057 um2) | 3,571 (276 um2) |
+| partition utilization after routing | 58.4% | 55.4% |
+| partition setup at SS / hold at FF | +31.6 / +18.8 ps | +41.5 / +6.1 ps |
+| partition power / of which logic | 23.772 / 8.782 mW | 23.662 / 8.672 mW |
+| SRAM clock arrival against 1.1, SS | 0 to 42 ps early | within 6.4 ps |
+| top cells / buffers added | 3,373.65 um2 / 22,766 | about 3,264 um2 / 22,395 |
+| top `epoch` setup at SS / least input hold at FF | +13.6 / +4.7 ps | +8.4 / -3.0 ps |
 
 ## Open items
 
-- The release run (`make release`) of 1.2 was not run; it is the next step, on the build of run 026 or on a clean clone of the landing commit.
-- The SRAM clock step meets its target within +10.5 and -13.4 ps at SS on the placement estimate
-  (`u_bias` and `u_nav` share one tree net, and a delay buffer is about 20 ps). After routing the macros
-  arrive 0 to 42 ps earlier than in 1.1 at SS, which costs setup into them and no hold
-  (`runs/026-make-signoff-1.2.rst`).
-- The top's port windows are thin: `epoch` setup +13.6 ps at SS and `scen_data[120]` hold +4.7 ps at FF (run 026). The port ECO times them in OpenROAD on its own extraction,
-  since the layout tool's extraction read them up to 17 ps apart from sign-off's (`runs/024`).
-- Of the logic's every-cycle registers only the read registers are gated. The update input register, the
-  generators' lane registers, the BIST engine while MBIST is idle and the multiplier pipelines (about
-  1.2 uW a flop) were not changed.
-- The SRAM share of the saving rests on the abstract view and is an estimate.
-- The edge count and four-state checks were shown failing on bad partition netlists only, and the edge
-  count leaves out the read clock's power-up edge of the two-state run. The wrapper unit benches are
-  two-state with a behavioural clock gate.
-- Mutant survivors: partition 8, 15, 25 and 101, the changes that run 017 lists as 8, 14, 25 and 100,
-  for the same reasons; top 4, 10, 19, 90, 92, 95, 107, the changes that run 017 lists under the same numbers.
+- Release 1.3's top is not signed off. In run 032 the placer spread the 128 registers of one gated spine
+  stage (`u_scen/g_spine[1]`) over 497 um of the north channel (run 026: 165 um), so its tree took 1,023 um
+  of wire (run 026: 415 um) and its branch arrived at 1,326 ps at SS on global routes. The balance delayed
+  every other group to it, the top's mean clock arrival moved to about 1.46 ns at SS, outside the window of
+  1.26 to 1.32 ns that the neighbouring blocks take, and the `epoch` input's window shrank to about 5 ps.
+  The port ECO's best step leaves hold at -3.0 ps at FF with setup +8.4 ps at SS, and the flat timing reads
+  -2.4 ps at TT and -4.7 ps at FF on that path. The next step is to keep each spine stage's registers
+  together (a placement region, as the epoch registers have) so that the mean arrival returns to the
+  window, then `make signoff`, `make release` and `make handoff` of 1.3.
+- The top's sign-off also failed `electrical` in run 032: the placement stage's setup repair left
+  `ring_rst_n` driving the D pin of its synchronizer's first stage directly, beside the buffers to the
+  partitions, with no buffer of its own. The placement step that buffers such ports runs before the repairs,
+  so it needs a pass after them too.
+- The port ECO's steps assume BUFx hold buffers. With the delay cells freed at the top, a path whose
+  repairs placed an HB cell gets a first step that removes delay; a version with monotonic steps was tried
+  on run 032's layout (`epoch` then setup +7.8 ps, hold -2.5 ps at FF) and was not kept.
+- The hold loop's `scan_shift` sessions read the kit's sequential Liberty, under which every clock gate
+  with `test_mode` at 1 passes no edge, so registers behind a gate are untimed there; their scan links are
+  timed in `func`, where the tables are complete (run 029). The flat check reads sign-off's copies.
+- The router's extraction ignores the via resistances set on the technology, so it cannot reproduce
+  sign-off's; the last repair is the loop on OpenROAD's extraction instead (run 031).
+- Of the logic's every-cycle registers only the read registers are gated (release 1.2). The SRAM share of
+  the saving rests on the abstract view and is an estimate.
+- The edge count and four-state checks were shown failing on bad partition netlists only; the wrapper unit
+  benches are two-state with a behavioural clock gate.
+- Mutant survivors of the partition: 8, 15, 25 and 101, as in 1.2.
+- Shared code still repeated: the SRAM clock stage's candidate timing and the clock tree step's
+  (`flow/sram_clock.tcl`, `flow/cts.tcl`), and small helpers of the endpoint and netlist scripts.
 - Carried over from 1.1 and 1.0: the 1.1 bench checks that no bad copy made fail and review rows D19,
-  D20, D22 and D24 resting on the specification (`doc/releases.rst`); boundary clock phase 1.26 ns at SS
-  (planned 1.10); the supply model is an assumption the package must confirm; the layout tool's two-corner
-  XOR2/XNOR2 hold arcs; identical per-corner SPEFs; the partition bench compares sample pins only while
-  valid and the top's updates run only partition 7; a first version of the top hold check was dead under
-  Verilator (run 019).
+  D20, D22 and D24 resting on the specification (`doc/releases.rst`); the supply model is an assumption
+  the package must confirm; the router's two-corner XOR2/XNOR2 hold arcs; the partition bench compares
+  sample pins only while valid and the top's updates run only partition 7.
 - No locked limit was found to misstate the requirements; `signoff/pending` is empty.
 
 ## Building each release
 
 | Release | Commit | Command |
 |---|---|---|
-| 1.2 | `3a36a9b` or later | `make signoff`, then `make release` and `make handoff` on the same build (run 026 took 94 minutes) |
+| 1.3 | `b131f76` (top not signed off) | `make signoff`, then `make release` and `make handoff` on the same build (run 032) |
+| 1.2 | `3a36a9b` (sign-off, run 026), `833386c` (release, run 028) | `make signoff`, `make release` and `make handoff` on one of those commits; the flow inputs are equal |
 | 1.1 | `23fa772` | `make release` there (it rebuilds 1.0 and applies the 1.1 ECO) |
 | 1.0 | `dbd7e5a` | `make release` there |
 
@@ -111,10 +137,11 @@ beside the clone. Release histories are in `doc/releases.rst` and every run's re
 | `make ci` | the test command: reference model and cases, SRAM wrapper unit benches and their bad copies, both benches with coverage and mutants, partition placement with its checks, equivalence, early sign-off of both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make gds` | both levels from synthesis to GDS |
-| `make signoff` | `make gds`, the whole sign-off of each level with `--record`, then the project's own checks on the final netlists (`make checks CHECK_STAGE=6_final`: scan shift, four-state, MBIST, targets, bump points, partition pins, SRAM clock report, edge count) and flat timing |
+| `make signoff` | `make gds`, the whole sign-off of each level with `--record`, then the project's own checks on the final netlists (`make checks CHECK_STAGE=6_final`: scan shift, four-state, MBIST, targets, bump points, partition pins, SRAM clock arrivals, edge count, buffers on data nets) and the flat timing on sign-off's parasitics, beside the top's sign-off |
 | `make release` | `make gds`, then `signoff run --release` on the partition and then on the top |
 | `make handoff` | after `make signoff` or `make release`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC of each mode, in `build/handoff/`, then the pin, scan, flat timing and drop reports |
-| `make check-faults` | each own check shown failing on a bad input |
+| `make check-faults`, `make check-flat-fault` | each own check shown failing on a bad input |
+| `make endpoint-slack`, `make correlation`, `make correlation-flat` | every endpoint's slack on the router's parasitics, compared with sign-off's or with the flat timing by endpoint class |
 | `tests/unit/mem/run.sh [faults]`, `tests/faults/ring_node/run.sh` | SRAM wrapper benches or their bad copies, and bad copies of the ring node against both benches |
 
 The project needs the `signoff` command, which is its sign-off, and the team's synthesis, layout,
