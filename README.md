@@ -8,7 +8,7 @@ antenna element, sum them into the FDMA channels and synthesize one 18 Msample/s
 the MBIST controller and the register-ring master. Each partition holds seven SRAMs, 56 in all, with
 memory BIST and scan.
 
-![routed top level](doc/images/fcb_top_routed.png)
+![routed top level, run 032](doc/images/fcb_top_routed.png)
 
 ## Status
 
