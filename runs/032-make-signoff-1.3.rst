@@ -141,7 +141,8 @@ Own checks
 
 The four-state runs of the RTL, the synthesized and the final netlists found no unknown control output.
 The flat timing on sign-off's parasitics ran beside the top's sign-off, two sessions at a time. Inside the
-partitions it read hold at least +24.5 ps at SS and +13.1 ps at TT, and only ``epoch`` failed:
+partitions it read hold at least +24.5 ps at SS, +13.1 ps at TT and +6.1 ps at FF (the partition alone: +6.14 ps),
+and only ``epoch`` failed:
 
 .. code-block:: text
 
