@@ -4,7 +4,9 @@
 ``make signoff`` ran on a fresh clone of commit b131f76, beside the locked limits, with an empty build
 folder. It built both levels from synthesis to GDS, ran sign-off 1.6d on ``fcb_part`` and then on
 ``fcb_top`` with ``--record``, and ran the project's own checks and the flat timing on sign-off's parasitics
-beside the top's sign-off. The top's sign-off failed two checks, listed below.
+beside the top's sign-off. The top's sign-off failed two checks, listed below. Its other checks that had
+ended when this record was written passed, DRC, LVS, drop and power among them. Its last check (routing)
+and its verdict line were still to come, and the run was stopped there (about 76 minutes into the top).
 
 .. code-block:: text
 
