@@ -18,8 +18,9 @@ Release 1.2 is **signed off** and released: `make signoff` on a clean clone of `
 signed off and buildable (`doc/releases.rst`).
 
 Release 1.3 (area recovery) is **not signed off**. One `make signoff` from a clean clone of `b131f76`
-(run 032) ended in SIGNOFF PASS for `fcb_part` (28 passed) with its area goal (8,174.9 um2, 9.0% below
-1.2) and SIGNOFF FAIL for `fcb_top`: hold at `epoch` (-2.4 ps at TT, -4.7 ps at FF) and one port without a buffer (`ring_rst_n`). The partition's figures below are release 1.3's; the top's are given where run 032
+(run 032) gave SIGNOFF PASS for `fcb_part` (28 passed) with its area goal (8,174.9 um2, 9.0% below 1.2),
+and the top's sign-off failed `slack` (hold at `epoch`, -2.4 ps at TT and -4.7 ps at FF) and `electrical`
+(`ring_rst_n` without a port buffer); that run was stopped before the top's last check. The partition's figures below are release 1.3's; the top's are given where run 032
 measured them. `make release` and `make handoff` have not been run on 1.3. `signoff/pending` is empty.
 Figures below name the run that made them, and each run's record in `runs/` names its commit.
 
