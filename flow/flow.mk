@@ -223,15 +223,25 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(call stamped,flow/eco.tcl)
 	MODE=scan_shift ECO_FROM=5_3_eco ECO_TO=5_4_eco $(call layout,fcb_top,flow/eco.tcl,$(TOP)/5_4_eco.log)
 
 # input port ECO: each corner extracted and timed by OpenROAD in a session of its own, as sign-off does,
-# then the chosen swaps made and routed
+# then the chosen swaps made and routed; twice, the second pass on the first one's routed result
+port_measure = pids=; \
+	for corner in ss tt ff; do \
+		ECO_FROM=$(1) ECO_TO=$(2) CORNERS=$$corner openroad -no_splash -exit -threads 4 flow/fcb_top/port_measure.tcl \
+			> $(TOP)/$(2)_measure_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in ss tt ff; do \
+		test -s $(TOP)/$(2)_$$corner.txt || { tail -n 20 $(TOP)/$(2)_measure_$$corner.log; exit 1; }; \
+	done; \
+	test -z "$$status" || { tail -n 20 $(TOP)/$(2)_measure_*.log; exit 1; }
 eco-port-fcb_top: $(TOP)/5_5_port.odb
 $(TOP)/5_5_port.odb: $(TOP)/5_4_eco.odb $(call stamped,flow/fcb_top/port_eco.tcl flow/fcb_top/port_steps.tcl flow/fcb_top/port_measure.tcl \
 		flow/signoff_parasitics.tcl flow/route_edits.tcl)
-	for corner in ss tt ff; do \
-		CORNERS=$$corner openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/fcb_top/port_measure.tcl \
-			> $(TOP)/5_5_port_measure_$$corner.log 2>&1 || { tail -n 20 $(TOP)/5_5_port_measure_$$corner.log; exit 1; }; \
-	done
-	$(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port.log)
+	rm -f $(TOP)/5_5_1_port_*.txt $(TOP)/5_5_port_*.txt
+	status=; $(call port_measure,5_4_eco,5_5_1_port)
+	ECO_FROM=5_4_eco ECO_TO=5_5_1_port $(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_1_port.log)
+	status=; $(call port_measure,5_5_1_port,5_5_port)
+	ECO_FROM=5_5_1_port ECO_TO=5_5_port $(call layout,fcb_top,flow/fcb_top/port_eco.tcl,$(TOP)/5_5_port.log)
 
 final-fcb_top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/5_5_port.odb $(call stamped,flow/final.tcl)

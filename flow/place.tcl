@@ -16,23 +16,30 @@ write_def $results/2_1_stitched.def
 buffer_ports
 
 # An input that only a synchronizer's first flop reads gets no buffer from buffer_ports, and every port must
-# meet a buffer before its logic.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set synchronizer 1
-  foreach iterm [$net getITerms] {
-    if {![string match *DF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
-      set synchronizer 0
+# meet a buffer before its logic. Setup repair may take a port buffer out again, so the ports are looked at
+# once more after it.
+proc buffer_bare_ports {} {
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set bare 1
+    foreach iterm [$net getITerms] {
+      if {![string match *DF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+        set bare 0
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets [$net getName]] -buffer_name port_buffer \
+        -net_name port_buffer
+      incr added
     }
   }
-  if {$synchronizer} {
-    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets [$net getName]] -buffer_name port_buffer \
-      -net_name port_buffer
-  }
+  puts "port buffers added: $added"
 }
+buffer_bare_ports
 
 # global placement
 global_placement -timing_driven -density 0.62
@@ -43,6 +50,7 @@ repair_design
 # Slew repair leaves the spine and drop wires of the top on small buffers, and setup repair gives them
 # repeaters of the right size.
 repair_timing -setup
+buffer_bare_ports
 write_db $results/2_2_global.odb
 write_def $results/2_2_global.def
 

@@ -234,45 +234,65 @@ foreach inst [$block getInsts] {
   }
 }
 
-# small nets
+# small nets and split nets
 # The tree builder gives a net of a few sinks a tree as deep as the strip is long. A net with at most 16 sinks
 # gets no tree: its sinks are grouped by where they lie (north channel, south channel, west block), and a
-# group far from the driver gets a buffer of its own at its middle.
+# group far from the driver gets a buffer of its own at its middle. A larger net whose sinks lie on more than
+# one side of a partition is split the same way, every group with a buffer of its own, and each part with
+# more than 16 sinks gets a tree of its own: built as one, a tap's registers in both channels once came out 11 buffers deep, with 490 ps of
+# latency against about 200 for the other taps, and the balance then delayed every other group to it.
 set part_bottom [expr {double([[[$block findInst u_part0] getBBox] yMin]) / $dbu}]
-proc local_buffers {net_name part_top part_bottom} {
-  set net [get_nets $net_name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  lassign [pin_location $driver] driver_x driver_y
+proc side_groups {net_name part_top part_bottom} {
   set groups [dict create]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
     set y [lindex [pin_location $pin] 1]
     dict lappend groups [expr {$y > $part_top ? "north" : ($y < $part_bottom ? "south" : "west")}] $pin
   }
-  set added 0
-  dict for {side pins} $groups {
+  return $groups
+}
+
+# returns the nets of the buffers added; a group nearer the driver than reach keeps the driver
+proc local_buffers {net_name part_top part_bottom {reach 25.0}} {
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [pin_location $driver] driver_x driver_y
+  set added {}
+  dict for {side pins} [side_groups $net_name $part_top $part_bottom] {
     set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
     set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 25.0} {
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-        -buffer_name clk_local -net_name clk_local
-      incr added
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+        -buffer_name clk_local -net_name clk_local]
+      lappend added [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
     }
   }
   return $added
 }
 
+proc sink_count {net_name} {
+  return [llength [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]]
+}
+
 set tree_nets {}
 set local_count 0
+set split_count 0
 foreach name [concat [dict values $heads] $gated] {
-  if {[llength [get_pins -of_objects [get_nets $name] -filter "direction == input"]] <= 16} {
-    incr local_count [local_buffers $name $part_top $part_bottom]
+  if {[sink_count $name] <= 16} {
+    incr local_count [llength [local_buffers $name $part_top $part_bottom]]
+  } elseif {[dict size [side_groups $name $part_top $part_bottom]] > 1} {
+    incr split_count
+    foreach part [local_buffers $name $part_top $part_bottom -1.0] {
+      if {[sink_count $part] > 16} {
+        lappend tree_nets $part
+      }
+    }
   } else {
     lappend tree_nets $name
   }
 }
-puts "small nets: $local_count local buffers, [llength $tree_nets] nets left to the tree builder"
+puts "small nets: $local_count local buffers; $split_count nets split by side; [llength $tree_nets] nets left to the tree builder"
 
 # tree
 # Nets behind the clock gates are listed with the heads, since the builder takes only the nets that it is

@@ -101,5 +101,31 @@ odb::dbBox_create $region [expr {int($margin * $dbu)}] [expr {int(max($margin, $
 set group [odb::dbGroup_create $region epoch_port]
 $group addInst [$block findInst {u_bcast/epoch_port$_SDFF_PP0_}]
 
+# scenario spine stages in the north channel
+# Each spine stage is one clock gate and its 128 registers. Left free, the placer once drew a register of the
+# east stage 490 um away toward its scan neighbours; the gated tree was built to that leaf, arrived about 90 ps
+# after the other groups, and the balance moved the whole top's clock late. A region holds each stage, with
+# its gate, between the port registers at the middle and the inner partition it feeds first.
+set north_low [expr {$south + $part_height}]
+set north_high [expr {$die_height - $margin}]
+foreach {side low high} [list 0 [expr {$middle - 100.0}] [expr {$middle - 40.0}] \
+  1 [expr {$middle + 50.0}] [expr {$middle + 110.0}]] {
+  set region [odb::dbRegion_create $block scen_spine$side]
+  odb::dbBox_create $region [expr {int($low * $dbu)}] [expr {int($north_low * $dbu)}] \
+    [expr {int($high * $dbu)}] [expr {int($north_high * $dbu)}]
+  set group [odb::dbGroup_create $region scen_spine$side]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_scen/g_spine??${side}??.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "scen_spine$side: $members cells in x [format %.1f $low] to [format %.1f $high] um"
+  if {$members != 130} {
+    error "scen_spine$side holds $members cells, not the gate, the valid and 128 data registers"
+  }
+}
+
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -20,8 +20,15 @@ set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_4_eco"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_5_port"}]
 
 # margins over zero, in ps
+# A port is changed where its path as it stands keeps less than the hold margin at TT or FF, or less than
+# the setup goal at SS. The goal keeps release 1.2's narrowest port window, +13.6 ps of setup, after the
+# ECO's own routing: in release 1.3's first layouts 34 scenario ports kept 10.8 to 14.8 ps of setup at SS
+# with 20 ps or more of hold at FF, and their own steps gave both sides more, while the ports left as they
+# were lost 0.7 to 2.8 ps of setup when the changed nets were routed again. The stage runs twice, the
+# second time on the first one's routed result.
 set hold_margin 10.0
 set setup_margin 10.0
+set setup_goal 18.0
 
 read_db $results/$from.odb
 set ::clock_tree_built 1
@@ -30,9 +37,8 @@ set_propagated_clock [all_clocks]
 
 source flow/fcb_top/port_steps.tcl
 
-# A port is changed only where its base hold at TT or FF is short of the margin; it takes the first step at
-# which all three corners have their margins, or else the step with the largest least margin, unless the
-# path as it stands has a larger one.
+# A changed port takes the step with the largest least margin over the three corners, unless the path as it
+# stands has a larger one.
 proc read_table {file} {
   set handle [open $file]
   set rows [dict create]
@@ -64,12 +70,12 @@ foreach inst [$block getInsts] {
 set changed_cells {}
 foreach port $ports {
   set hold_base [expr {min([dict get $table(tt) $port base], [dict get $table(ff) $port base])}]
-  if {$hold_base >= $hold_margin} {
+  set setup_base [dict get $table(ss) $port base]
+  if {$hold_base >= $hold_margin && $setup_base >= $setup_goal} {
     continue
   }
   set cells [dict get $table(ff) $port cells]
-  set chosen ""
-  set best [list base [expr {min([dict get $table(ss) $port base] - $setup_margin, $hold_base - $hold_margin)}]]
+  set best [list base [expr {min($setup_base - $setup_margin, $hold_base - $hold_margin)}]]
   for {set k 0} {$k <= [last_step $cells]} {incr k} {
     set setup [dict get $table(ss) $port $k]
     set hold [expr {min([dict get $table(tt) $port $k], [dict get $table(ff) $port $k])}]
@@ -77,13 +83,9 @@ foreach port $ports {
     if {$least > [lindex $best 1]} {
       set best [list $k $least]
     }
-    if {$least >= 0} {
-      set chosen $k
-      break
-    }
   }
-  if {$chosen eq ""} {
-    set chosen [lindex $best 0]
+  set chosen [lindex $best 0]
+  if {[lindex $best 1] < 0} {
     puts "port ECO: $port reaches no step with both margins; step $chosen leaves [format %.1f [lindex $best 1]] ps"
   }
   if {$chosen eq "base"} {
