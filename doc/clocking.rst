@@ -176,7 +176,12 @@ register tree, because a gate's branch adds the gate and its own tree. Each gate
 middle of its registers, so that a drop register set above a far partition is clocked from that
 partition's tap. The tree builder builds the trees below the heads and behind the gates; a net of at
 most 16 sinks gets local buffers instead, one at the middle of each group of sinks that lies far from the
-driver, since the builder gives such a net a tree as deep as the strip is long.
+driver, since the builder gives such a net a tree as deep as the strip is long. The groups are the north
+channel, the south channel and the west block. From release 1.3, a larger net whose sinks lie in more
+than one group is split the same way, with a BUFx8 at the middle of every group, and the builder builds
+each group's tree alone. Built as one, the registers of one tap in both channels came out 11 buffers deep
+with about 490 ps of latency, where the other taps' trees had about 200 ps, and the balance below then
+delayed every other group to that leaf.
 
 A balancing step follows, on global routes, since the placement estimate prices the trunk by its
 thinnest layer. Every group of sinks (the registers on one leaf net, the registers behind one clock gate,
@@ -251,11 +256,14 @@ register at its own, each with 5% variation and no common path credit, so about 
 from setup at SS and from hold at FF; ``epoch``, with 500 ps of its 992 ps taken outside, keeps about
 30 ps of window at SS. The hold rounds pad such a path with RVT buffers, which cost 2.4 to 3.8 ps at SS for
 each ps they give at FF. A stage of its own after the hold rounds (``flow/fcb_top/port_eco.tcl``) measures
-every input port path at SS, TT and FF, one session a corner, moves the cells of each path that lacks 25 ps
-of hold to SLVT, whose delay changes less between corners, and replaces its hold buffers one by one with the
-SLVT delay cell HB2xp67, then with HB3xp67 and HB4xp67, until hold keeps 25 ps and setup 15 ps. Sign-off,
-extracting again, read ``epoch`` about 11 ps shorter on each side than the flow did and ``scen_valid``'s
-hold at FF 21 ps shorter. Hold buffers
+every scenario and ``epoch`` input path at SS, TT and FF, one session a corner, on the parasitics that
+sign-off extracts. Each step moves the path's cells to SLVT, whose delay changes less between corners, and
+replaces its hold buffers one by one with the SLVT delay cell HB2xp67, then with HB3xp67 and HB4xp67. A path
+whose hold at TT or FF is under 10 ps, or, from release 1.3, whose setup at SS is under 15 ps (release 1.2's
+narrowest window, +13.6 ps, rounded up), takes the step with the largest least margin over 10 ps of setup
+and 10 ps of hold. Up to release 1.2 it took the first step with both margins, and setup alone changed no
+path. In release 1.3's first layouts 34 scenario paths kept 10.8 to 14.8 ps of setup at SS with 20 ps or
+more of hold at FF, and their own steps gave both sides more. Hold buffers
 inside a unit count as well as those of the top, and a path that no step improves is left as it was.
 
 Port budgets

@@ -169,7 +169,7 @@ Scenario updates and epoch
 --------------------------
 
 The top accepts at most one 128-bit update every 8 cycles. The update is registered at the port, at
-spine registers about 300 um either side of the centre, at a drop register above each partition and at
+spine registers 40 to 110 um either side of the centre, at a drop register above each partition and at
 the partition's input, so all eight hold it in the same cycle, 4 cycles after acceptance. Each
 partition applies it within the next 8 cycles. ``epoch`` enters on the west edge and passes a port
 register, a mid-strip register, the drop registers and the partition input, also 4 cycles. Every

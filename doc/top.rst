@@ -22,8 +22,13 @@ floorplan leaves a west block of 60.048 um, a north channel of 25.92 um and a so
 ring master. The north channel carries the scenario spine, the broadcast pipeline and the scan-out
 select chain. The south channel holds the alignment slices.
 
-The table gives the planned place of each unit. Only the epoch port register is held to a region
-(within 30 um of its pin), so the placer was free to move every other cell. In the routed layout of
+The table gives the planned place of each unit. The epoch port register is held to a region (within
+30 um of its pin), and from release 1.3 each scenario spine stage (its clock gate, valid register and 128
+data registers) to a region of the north channel, x = 40 to 100 um west of the die's centre for the west
+stage and 50 to 110 um east of it for the east stage, where the placer had put them in release 1.2. Left
+free in 1.3's first sign-off run, the placer drew one east spine register 490 um away to its scan
+neighbours, and its gated tree made the whole top's clock late (see the clocking document). The placer
+is free to move every other cell. In the routed layout of
 sign-off run 011 the west block holds little more than buffers and the epoch port register. The
 synchronizers, the time base, the MBIST controller, most of the ring master and the mid-strip registers
 of the epoch, MBIST start and reset paths stand in the north channel between x = 220 and 320 um, over
@@ -51,7 +56,7 @@ depends on them.
    * - scenario update distributor
      - ``scen_dist``
      - ``u_scen``
-     - north centre, spine registers about 300 um west and east of it, above each partition
+     - north centre, spine registers 40 to 110 um west and east of it, above each partition
    * - epoch and MBIST broadcast, MBIST status return
      - ``bcast_pipe``
      - ``u_bcast``
@@ -153,7 +158,7 @@ Scenario updates
 ----------------
 
 An update is accepted in a cycle in which ``scen_valid`` and ``scen_ready`` are both high. It is
-registered at the port, at one of two spine registers about 300 um west and east of the centre, at
+registered at the port, at one of two spine registers 40 to 110 um west and east of the centre, at
 the drop register above each partition, and at the partition input. The west spine serves
 partitions 0 to 3 and the east spine partitions 4 to 7. A drop register passes the update on only
 where its partition's mask bit (bit 120 + k) is set, so an unselected partition never sees
@@ -174,7 +179,7 @@ and drop data registers load only with a valid, through a clock gate.
      - north centre
    * - A + 2
      - spine register
-     - 300 um west or east of the centre
+     - 40 to 110 um west or east of the centre
    * - A + 3
      - drop register
      - above partition k
