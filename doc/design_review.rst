@@ -7,7 +7,7 @@ nodes: D17 is the case that asked for it, and D18 to D24 come from the same kind
 specification, worked cycle by cycle against the node's handshake. Release 1.2 gates the SRAM clocks and
 read registers, and D25 to D27 come from a reading of its plan against the SRAM views. Release 1.3 repairs
 hold at its cause to recover area, and D28 to D33 come from a reading of its plan with the released project
-and the sign-off command's help. Each row gives the failing case, its severity, the fix now in the
+and the sign-off command's help; D34 comes from the top's failure in its first sign-off run. Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it.
 
 .. list-table::
@@ -267,7 +267,16 @@ specification and the test or run that covers it.
      - serious
      - The top keeps the margins of release 1.2 and its port ECO; the new margins apply to the partition.
      - The top's port windows in sign-off; in run 032 ``epoch`` missed hold by 4.7 ps at FF, for a cause
-       in the top's clock tree (open)
+       in the top's clock tree (D34); from run 034 the port ECO also lifts paths under 18 ps of setup
+   * - D34
+     - The top's clock phase rested on where the placer put each gated group. In release 1.3's first run
+       one spine register stood 490 um from its stage, its gated tree arrived 90 ps after the other groups,
+       the balance delayed every group to it, and the ``epoch`` window closed. Held in place, a tap's tree
+       across both channels then came out 11 buffers deep.
+     - serious
+     - Each scenario spine stage is held in a region where release 1.2 placed it, and a tap net whose
+       sinks lie on both sides of a partition is split by side before the tree builder.
+     - Clock groups before and after the balance (run 033); the top's sign-off (run 034)
    * - D32
      - The SRAM clock target of a few ps is finer than the step can reach on the placement estimate, and
        routing then moved the macros by up to 42 ps.
