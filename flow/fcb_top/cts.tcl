@@ -375,11 +375,35 @@ proc sink_groups {clock} {
   return $groups
 }
 
-proc delay_pins {loads count cell} {
+# The first buffer drives the group's sinks. A group on a local buffer has no tree, so its sinks lie where the
+# placer put them: in run 035 sixteen registers over 106 um behind a BUFx4f delay buffer had 85 ps of clock
+# edge at TT, against sign-off's 60 (BUFx8: 55 ps, BUFx12f: 44 ps on the same wires). Such a group's first
+# delay buffer is a BUFx12f, named so that the next round knows the group again.
+proc delay_pins {loads count cell {first_cell ""}} {
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clock_delay -net_name clock_delay]
+    if {$index == 0 && $first_cell ne ""} {
+      set buffer [insert_buffer -buffer_cell $first_cell -load_pins $loads -buffer_name clock_local_delay \
+        -net_name clock_local_delay]
+    } else {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clock_delay -net_name clock_delay]
+    }
     set loads [get_pins -of_objects $buffer -filter "direction == input"]
   }
+}
+
+# true for a group whose registers hang on a local buffer, or on the delay buffer that an earlier round put
+# in front of them
+proc on_local_buffer {key} {
+  lassign $key kind name
+  if {$kind ne "leaf"} {
+    return 0
+  }
+  set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+  if {$driver eq ""} {
+    return 0
+  }
+  set inst [get_full_name [$driver instance]]
+  return [expr {[string match *clk_local* $inst] || [string match *clock_local_delay* $inst]}]
 }
 
 proc group_x {key pins} {
@@ -443,7 +467,7 @@ proc balance {clock lib_file corner step cell heads tap_x} {
     set loads [expr {$kind eq "gate" ? [get_pins $name/CLK] : [dict get $groups $key]}]
     set count [expr {int(round(($latest - $time) / $step))}]
     if {$count > 0} {
-      delay_pins $loads $count $cell
+      delay_pins $loads $count $cell [expr {[on_local_buffer $key] ? "BUFx12f_ASAP7_75t_R" : ""}]
       incr added $count
     }
   }
