@@ -189,6 +189,9 @@ each partition clock pin) is measured at SS. A partition pin counts with the par
 from its timing view, so that a top register and a partition register at either end of a boundary hop
 are clocked together. Where every group on a head is early, BUFx12f delay buffers go in at the head;
 what remains goes ahead of each early group as BUFx4f delay buffers, until every group meets the latest.
+The delay buffer next to the registers of a group on a local buffer is a BUFx12f: such a group has no tree,
+so its registers lie where the placer put them, and sixteen of them over 106 um behind a BUFx4f had 85 ps
+of clock edge at TT against sign-off's 60 ps (run 035); a tree's leaves are compact, and keep BUFx4f.
 
 Boundary clock phase
 --------------------

@@ -50,3 +50,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 030,both,flat,func,13.6,,4.7,,,,,"flat timing of the run 026 layouts on sign-off's netlists, parasitics and resolved top constraints in OpenSTA: func SS/TT/FF +13.6/+140.2/+211.8 setup, +24.8/+8.6/+4.7 hold; inside a partition flat equals alone; the first version failed top input hold by 10.2 ps from a partition reference register"
 031,both,development,func,34.1,,7.7,,,8206.1,,"release 1.3 flow on both levels: partition 3,613 buffers added (run 026: 13,326), 8,206.1 um2, hold +7.67 ps FF and setup +34.13 ps SS on sign-off's extraction; top 21,456 added, 3,222.8 um2, epoch +13.1 ps setup SS and +4.9 ps hold FF"
 032,both,signoff,all,7.5,,-4.7,,0,8174.9,,"make signoff of b131f76 on a clean clone: SIGNOFF PASS fcb_part (28; 8,174.9 um2, 3,571 cells added, setup +41.5 / hold +6.1 ps, 23.66 mW); fcb_top failed slack (epoch hold -4.7 ps FF) and electrical (ring_rst_n without buffer); own checks pass; flat fails only at epoch"
+033,fcb_top,development,func,10.5,,6.8,,,,,"top flow after run 032 on its build: spine stages in regions, tap nets split by side, ports buffered again after setup repair, port ECO twice with an 18 ps setup goal; latest clock group 1,217.8 ps before the balance (run 032: 1,326.2); epoch +10.5 ps setup SS, +6.8 ps hold FF; 19,781 cells added"
+034,both,signoff,all,,,,,,,,"make signoff of 1210cff on a clean clone, stopped when its machine shut down during the top's sign-off, after SIGNOFF PASS fcb_part; no reports kept"
+035,both,signoff,all,10.5,,6.8,,0,8174.9,,"make signoff of e41aa0d on a clean clone: SIGNOFF PASS fcb_part (28, figures of run 032); fcb_top failed only clocks (16 registers of one local group at 84.8 ps of clock edge at TT, limit 60); top 3,094.4 um2, 19,781 cells added, 193.35 mW, drop 1.13%; own checks and flat timing pass"
