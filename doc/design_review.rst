@@ -7,7 +7,7 @@ nodes: D17 is the case that asked for it, and D18 to D24 come from the same kind
 specification, worked cycle by cycle against the node's handshake. Release 1.2 gates the SRAM clocks and
 read registers, and D25 to D27 come from a reading of its plan against the SRAM views. Release 1.3 repairs
 hold at its cause to recover area, and D28 to D33 come from a reading of its plan with the released project
-and the sign-off command's help; D34 comes from the top's failure in its first sign-off run. Each row gives the failing case, its severity, the fix now in the
+and the sign-off command's help; D34 and D35 come from the top's failures in its first two sign-off runs. Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it.
 
 .. list-table::
@@ -267,7 +267,8 @@ specification and the test or run that covers it.
      - serious
      - The top keeps the margins of release 1.2 and its port ECO; the new margins apply to the partition.
      - The top's port windows in sign-off; in run 032 ``epoch`` missed hold by 4.7 ps at FF, for a cause
-       in the top's clock tree (D34); from run 034 the port ECO also lifts paths under 18 ps of setup
+       in the top's clock tree (D34); from run 033 the port ECO also lifts paths under 18 ps of setup. In
+       run 036 ``epoch`` reads +5.5 ps setup at SS and +10.4 ps hold at FF, short of 1.2's +13.6 ps setup
    * - D34
      - The top's clock phase rested on where the placer put each gated group. In release 1.3's first run
        one spine register stood 490 um from its stage, its gated tree arrived 90 ps after the other groups,
@@ -276,7 +277,14 @@ specification and the test or run that covers it.
      - serious
      - Each scenario spine stage is held in a region where release 1.2 placed it, and a tap net whose
        sinks lie on both sides of a partition is split by side before the tree builder.
-     - Clock groups before and after the balance (run 033); the top's sign-off (run 034)
+     - Clock groups before and after the balance (run 033); the top's sign-off (runs 035 and 036)
+   * - D35
+     - A group of registers on a local buffer has no tree, so its registers lie where the placer put them;
+       the balance put BUFx4f delay buffers between the local buffer and them, and sixteen registers over
+       106 um had 85 ps of clock edge at TT against sign-off's 60 ps.
+     - serious
+     - The delay buffer next to such a group's registers is a BUFx12f (44 ps on the same wires).
+     - Sign-off's ``clocks`` check: failed in run 035, passed in run 036
    * - D32
      - The SRAM clock target of a few ps is finer than the step can reach on the placement estimate, and
        routing then moved the macros by up to 42 ps.

@@ -6,6 +6,33 @@ Release 1.3 is described in the README, and the releases before it below. From r
 release 1.1 is part of ``rtl/`` and ``tb/``, and the ECO files that this section names for 1.1 exist only
 at commit ``23fa772`` and before.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``bf6ef09``, signed off by ``make signoff`` from a clean clone (run 036: SIGNOFF PASS
+``fcb_part``, 28 passed, and ``fcb_top``, 29 passed). ``make release`` on the same build passed the release
+bars (run 037; the top's half ran again after the top's record rows were committed in ``dcfc432``, whose
+flow inputs are those of ``bf6ef09``), and ``make handoff`` wrote the views and reports (run 038). It keeps
+the RTL, function, TAPS 12, ports, partition outline, pins and pin order, macro placement, top floorplan and
+locked benches of 1.2, and recovers area by repairing hold at its cause; the README gives its figures. It
+misses two of its goals, listed in the README: the ``epoch`` window's setup (+5.5 ps against 1.2's +13.6 ps)
+and the boundary clock phase (14 ps under its window at SS).
+
+Its history, by run:
+
+- 029, 030: the correlation of the router's extraction with sign-off's at every hold endpoint of the 1.2
+  layouts, and flat timing of the 1.2 layouts on sign-off's parasitics.
+- 031: the 1.3 flow developed on both levels (restitch by clock leaf, margins from run 029, the hold loop on
+  OpenROAD's extraction, the SRAM clock stage after detailed routing).
+- 032: the first clean ``make signoff`` (``b131f76``): the partition passed at 8,174.9 um2; the top failed
+  ``epoch`` hold after one spine stage's registers spread, and ``ring_rst_n`` lost its port buffer.
+- 033: spine stages in regions, tap nets split by side, ports buffered again after setup repair, and the
+  port ECO in two passes with a setup goal.
+- 034: a clean run of ``1210cff``, stopped when its machine shut down; no reports kept.
+- 035: a clean run of ``e41aa0d``: the top failed only ``clocks``, the clock edge of one local group of
+  registers behind a BUFx4f delay buffer; the balance now drives such a group from a BUFx12f.
+- 036: the clean run of the release commit.
+
 Release 1.2
 -----------
 

@@ -8,46 +8,39 @@ antenna element, sum them into the FDMA channels and synthesize one 18 Msample/s
 the MBIST controller and the register-ring master. Each partition holds seven SRAMs, 56 in all, with
 memory BIST and scan.
 
-![routed top level, run 032](doc/images/fcb_top_routed.png)
+![routed top level, run 036](doc/images/fcb_top_routed.png)
 
 ## Status
 
-Release 1.2 is **signed off** and released: `make signoff` on a clean clone of `3a36a9b` (run 026) and
-`make release` on a clean clone of `833386c` (run 028) ended in SIGNOFF PASS at both levels, and
-`make handoff` ran on the build of run 026 (run 027). Releases 1.0 (`dbd7e5a`) and 1.1 (`23fa772`) stay
-signed off and buildable (`doc/releases.rst`).
-
-Release 1.3 (area recovery) is **not signed off**. One `make signoff` from a clean clone of `b131f76`
-(run 032) gave SIGNOFF PASS for `fcb_part` (28 passed) with its area goal (8,174.9 um2, 9.0% below 1.2),
-and the top's sign-off failed `slack` (hold at `epoch`, -2.4 ps at TT and -4.7 ps at FF) and `electrical`
-(`ring_rst_n` without a port buffer); that run was stopped before the top's last check. The partition's figures below are release 1.3's; the top's are given where run 032
-measured them. `make release` and `make handoff` have not been run on 1.3. `signoff/pending` is empty.
-Figures below name the run that made them, and each run's record in `runs/` names its commit.
+Release 1.3 (area recovery) is **signed off**: `make signoff` on a clean clone of `bf6ef09` (run 036)
+ended in SIGNOFF PASS at both levels (28 and 29 checks passed), with the project's own checks and the flat
+timing on sign-off's parasitics passing. `make release` on the same build (run 037) had passed the partition and was running the top when this was written; `make handoff` had not run. Two goals of the release are missed and listed under
+open items: the `epoch` window's setup and the boundary clock phase. Releases 1.2 (`3a36a9b`, run 026;
+release run 028), 1.1 (`23fa772`) and 1.0 (`dbd7e5a`) stay signed off and buildable (`doc/releases.rst`).
+`signoff/pending` is empty. Figures below name the run that made them, and each run's record in `runs/`
+names its commit. The partition's layout and figures are the same in runs 032, 035 and 036.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| partition cell area | at most 8,537 um2 (5% below 1.2's 8,986.5) | 8,174.9 um2 (-9.0%) | run 032 |
-| buffers and delay cells added on data nets, partition | at most 6,326 (7,000 below 1.2's 13,326) | 3,571 (1.2: 13,326) | `make check-buffers`, run 032 |
-| top cell area, buffers added on data nets | at most 3,373.65 um2 and 22,766 (run 026) | 22,395 cells added (limit met); about 3,264 um2 of cells on the router's database, sign-off's figure open | run 032 |
-| partition power at TT, workload | at most 26 mW, logic at most 8.991 mW | 23.66 mW, logic 8.672 mW | run 032 |
-| top power at TT, workload | at most 213 mW | not measured (top sign-off not passed) | run 032 |
-| core clock, partition | 0.992 ns at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | setup +41.5 ps at SS (1.2: +31.6), hold +6.1 ps at FF, every mode | run 032 |
-| core clock, top | the same, port budgets from the mean clock arrival; port windows at least 1.2's +13.6 / +4.7 ps | not met: `epoch` hold -3.0 ps at FF with setup +8.4 ps at SS after the port ECO; every other input at least +10.0 ps hold | run 032 |
-| flat timing on sign-off's parasitics | no negative slack, every mode and corner | not met on 1.3: `epoch` hold -2.4 ps at TT and -4.7 ps at FF; inside a partition at least +13.1 ps at TT (1.2 func: +13.6 / +4.7 ps) | `make check-flat`, runs 030 and 032 |
-| SRAM clock arrival | within 10 ps of 1.1 at SS and FF | within 6.4 ps at SS and 5.0 ps at FF | SRAM clock stage and `make check-macro-clock`, run 032 |
-| boundary clock phase (mean `clk` arrival at the top) | 1.26 to 1.32 ns at SS (clocking document) | not met: about 1.46 ns at SS, the reference register of the port budgets in run 032 | run 032 |
-| static IR drop | 3% of a rail, 0.8% partition, 2.2% top | 0.26% partition; top not measured in 1.3 (1.2: 1.14%) | run 032 |
-| sample rate L1 / L2, MBIST | 56 / 72 cycles a sample, MBIST under 40,000 cycles | 56 / 72; MBIST 5,379 at a partition | run 032 |
-| partition outline and pins | those of 1.1 | 28,312.7 um2; 360 pins in order equal to the 1.1 LEF (`make check-pins`) | run 032 |
-| partition utilization | 53% | 55.4% after routing (1.2: 58.4%) | run 032 |
-| scan chains | at most 250 flops, none across a boundary | 223 partition, 89 top | run 032 |
-| SLVT share | at most 32% of cells | 4.1% partition, 7.8% top (synthesized netlists, as in 1.2) | run 026 |
-| coverage | 90% of lines and branches | partition 100% / 99.72% | run 032 |
-| mutants | 85% of all, 70% of control | partition 90% and 95% | run 032 |
-| cells | 56,000 partition and 28,000 top ceilings | 39,479 and 7,141 synthesized | run 032 |
-| die area | at most 28,313 um2 partition, 318,800 um2 top | 28,312.7 and 318,800 um2 | run 032 |
+| partition cell area | at most 8,537 um2 (5% below 1.2's 8,986.5) | 8,174.9 um2 (-9.0%) | run 036 |
+| buffers and delay cells added on data nets, partition | at most 6,326 (7,000 below 1.2's 13,326) | 3,571 | `make check-buffers`, run 036 |
+| top cell area and buffers added on data nets | at most 1.2's 3,373.65 um2 and 22,766 | 3,127.4 um2 and 19,907 | run 036 |
+| power at TT, workload | partition at most 26 mW (logic 8.991 mW), top at most 213 mW | 23.66 mW (logic 8.672 mW); top 193.85 mW | run 036 |
+| core clock, partition | 0.992 ns at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty; setup at least 1.2's +31.6 ps | setup +41.5 ps at SS, hold +6.1 ps at FF | run 036 |
+| core clock, top; port windows | the same; `epoch` and scenario ports at least 1.2's +13.6 ps setup and +4.7 ps hold | setup +5.5 ps at SS and hold +10.4 ps at FF, both at `epoch`: **setup goal missed by 8.1 ps** (open items) | run 036 |
+| flat timing on sign-off's parasitics | no negative slack, every mode and corner | none negative: worst setup +5.5 ps (`epoch`, SS), worst hold +6.1 ps (partition SRAM input, FF) | `make check-flat`, run 036 |
+| SRAM clock arrival | within 10 ps of 1.1 at SS and FF | within 6.4 ps at SS and 5.0 ps at FF | `make check-macro-clock`, run 036 |
+| boundary clock phase (mean `clk` arrival at the top) | 1.26 to 1.32 ns at SS (clocking document) | **not met**: 1.246 ns at SS (0.956 at TT, 0.779 at FF), 14, 4 and 1 ps under the windows (open items); run 035: 1.261 ns at SS | run 036 |
+| static IR drop | 3% of a rail; 0.8% partition, 2.2% top | 0.26% partition, 1.13% top | run 036 |
+| sample rate L1 / L2, MBIST | 56 / 72 cycles a sample, MBIST under 40,000 cycles | 56 / 72; MBIST 5,379 at a partition | run 036 |
+| partition outline and pins | those of 1.1 | 28,312.7 um2; 360 pins in order equal to the 1.1 LEF (`make check-pins`) | run 036 |
+| partition utilization | 53% | 55.4% after routing (1.2: 58.4%) | run 036 |
+| scan chains | at most 250 flops, none across a boundary | 223 partition, 89 top | run 036 |
+| SLVT share | at most 32% of cells | 4.1% partition, 7.0% top (final netlists) | run 036 |
+| coverage, mutants | 90% of lines and branches; 85% of all mutants, 70% of control | partition 100% / 99.72%; 90% and 95% | run 036 |
+| cells, die area | 56,000 and 28,000 cells; 28,313 and 318,800 um2 | 39,479 and 7,141 synthesized; 28,312.7 and 318,800 um2 | run 036 |
 
 Every figure that rests on the SRAM views is an estimate, because those views are abstract and typical
 only; the integration notes list them.
@@ -60,49 +53,59 @@ TAPS 12, ports, partition outline, pins and pin order, macro placement, top floo
 13,326 buffers on data nets of a partition against 12,777 flops, three quarters of them on scan links, and
 built every short path for about 30 ps of hold against the 10 ps that the specification asks.
 
+Run 036 (`make signoff` of `bf6ef09`, clean clone): SIGNOFF PASS `fcb_part` (28) and `fcb_top` (29); own checks and flat timing pass.
+
 - Each level's scan chains are stitched again by clock leaf once its tree is built, so that a link joins
-  flops of one leaf and needs no hold buffer (570 of a partition's 12,719 links join two leaves).
+  flops of one leaf and needs no hold buffer.
 - The partition's repairs keep 7 ps of hold on the router's parasitics, the largest difference that the
   correlation of the two extractions measured at FF (run 029), and a last loop extracts and times the layout
-  as sign-off does, in every mode and corner, and puts a delay cell before any endpoint short of zero. Flat
-  hold inside a partition equals its hold alone (run 030), so no margin is kept for it. The HB delay cells
-  are freed for the hold repairs of both levels. The top keeps 1.2's margins for its port ECO.
+  as sign-off does and puts a delay cell before any endpoint short of zero. Flat hold inside a partition
+  equals its hold alone (run 030). The HB delay cells are freed for the hold repairs of both levels.
 - A stage after detailed routing brings every SRAM clock pin within 10 ps of its 1.1 arrival at SS and FF.
-- Flat timing now reads sign-off's netlists, per-corner parasitics and resolved top constraints, with the
+- At the top, each scenario spine stage is held in a region, a tap net with sinks on both sides of a
+  partition is split by side, the balance drives a local group's registers from a BUFx12f, input ports are
+  buffered again after setup repair, and the port ECO runs twice with a setup goal (runs 033, 035, 036).
+- Flat timing reads sign-off's netlists, per-corner parasitics and resolved top constraints, with the
   partition's SRAM derate, in OpenSTA (run 030), and buffers are counted by cell type (`make check-buffers`).
 
-The margins and their derivation are in `doc/clocking.rst` (Hold repair), the steps in
-`runs/031-area-development-1.3.rst`, and the sign-off run in `runs/032-make-signoff-1.3.rst`.
+The margins and their derivation are in `doc/clocking.rst`, the steps in runs 031 and 033, and the clean
+runs in `runs/032-make-signoff-1.3.rst`, `runs/035-make-signoff-1.3.rst` and `runs/036-make-signoff-1.3.rst`.
 
-| Figure | 1.2 (run 026) | 1.3 (run 032) |
+| Figure | 1.2 (run 026) | 1.3 (run 036) |
 |---|---|---|
-| partition cells | 8,986.5 um2 | 8,174.9 um2 |
-| partition buffers and delay cells added on data nets | 13,326 (1,057 um2) | 3,571 (276 um2) |
+| partition cells / added on data nets | 8,986.5 um2 / 13,326 | 8,174.9 um2 / 3,571 |
 | partition utilization after routing | 58.4% | 55.4% |
 | partition setup at SS / hold at FF | +31.6 / +18.8 ps | +41.5 / +6.1 ps |
 | partition power / of which logic | 23.772 / 8.782 mW | 23.662 / 8.672 mW |
 | SRAM clock arrival against 1.1, SS | 0 to 42 ps early | within 6.4 ps |
-| top cells / buffers added | 3,373.65 um2 / 22,766 | about 3,264 um2 / 22,395 |
-| top `epoch` setup at SS / least input hold at FF | +13.6 / +4.7 ps | +8.4 / -3.0 ps |
+| top cells / added on data nets | 3,373.65 um2 / 22,766 | 3,127.4 um2 / 19,907 |
+| top power at TT | 194.65 mW | 193.85 mW |
+| top `epoch` setup at SS / hold at FF | +13.6 / +6.9 ps | +5.5 / +10.4 ps |
+| flat worst setup / hold | +13.6 / +4.7 ps (run 030) | +5.5 / +6.1 ps |
 
 ## Open items
 
-- Release 1.3's top is not signed off. In run 032 the placer spread the 128 registers of one gated spine
-  stage (`u_scen/g_spine[1]`) over 497 um of the north channel (run 026: 165 um), so its tree took 1,023 um
-  of wire (run 026: 415 um) and its branch arrived at 1,326 ps at SS on global routes. The balance delayed
-  every other group to it, the top's mean clock arrival moved to about 1.46 ns at SS, outside the window of
-  1.26 to 1.32 ns that the neighbouring blocks take, and the `epoch` input's window shrank to about 5 ps.
-  The port ECO's best step leaves hold at -3.0 ps at FF with setup +8.4 ps at SS, and the flat timing reads
-  -2.4 ps at TT and -4.7 ps at FF on that path. The next step is to keep each spine stage's registers
-  together (a placement region, as the epoch registers have) so that the mean arrival returns to the
-  window, then `make signoff`, `make release` and `make handoff` of 1.3.
-- The top's sign-off also failed `electrical` in run 032: the placement stage's setup repair left
-  `ring_rst_n` driving the D pin of its synchronizer's first stage directly, beside the buffers to the
-  partitions, with no buffer of its own. The placement step that buffers such ports runs before the repairs,
-  so it needs a pass after them too.
-- The port ECO's steps assume BUFx hold buffers. With the delay cells freed at the top, a path whose
-  repairs placed an HB cell gets a first step that removes delay; a version with monotonic steps was tried
-  on run 032's layout (`epoch` then setup +7.8 ps, hold -2.5 ps at FF) and was not kept.
+- The top's mean `clk` arrival is 1.246, 0.956 and 0.779 ns at SS, TT and FF (run 036), under the
+  boundary clock phase windows of the clocking document by 14, 4 and 1 ps (run 035: 1.261 ns at SS, inside).
+  The trunk's taps already arrive 10 to 26 ps earlier than in run 035, ahead of every buffer that changed,
+  while the balance on global routes ended with the same groups; the cause was not found. The windows are
+  not restated: the tree must come back into them, or the neighbouring blocks follow new values. No check
+  judges the phase yet.
+- The top's `epoch` window misses the setup goal of +13.6 ps by 8.1 ps (+5.5 ps at SS, hold +10.4 ps at
+  FF; both pass sign-off). The path runs from the port through five HB2 and four BUFx2 hold cells and the
+  port buffer to `u_bcast/epoch_port`, whose clock comes 153 ps before that of the launch reference at SS
+  (`u_scen/g_drop[4].data_q[65]`) and 111 ps after it at FF (`u_scen/port_data_q[87]`), where 1.2 had
+  146 and 112 ps (run 033). A step of the port ECO moves about 15 ps of setup at SS and 7 ps of hold at
+  FF. Its first pass left +20.7 / +3.8 ps, which misses the hold goal of +4.7 ps by 0.9 ps; the second
+  pass, which wants 10 ps of hold, took one step more. Those are the ECO's own goals (18 ps setup, 10 ps
+  hold), not this release's: choosing by the release's would have kept +20.7 / +3.8 ps. Three layouts gave
+  +8.4 / -3.0 ps (run 032), +10.5 / +6.8 ps (runs 033 and 035) and +5.5 / +10.4 ps (run 036).
+- The port ECO's steps are not monotonic where repairs placed HB cells, and its first pass's routed result
+  differs from its prediction by up to 15 ps where the pass also resizes the scan enable tree (run 036:
+  predicted +18.8 / +8.1, measured +20.7 / +3.8 ps).
+- Each balance round makes the first delay buffer of a local group a BUFx12f, so the whole chain of such a
+  group is BUFx12f (111 cells in run 036), where only the last one needs the drive; against run 035 the top
+  has 33 um2 more cells and 0.49 mW more clock power.
 - The hold loop's `scan_shift` sessions read the kit's sequential Liberty, under which every clock gate
   with `test_mode` at 1 passes no edge, so registers behind a gate are untimed there; their scan links are
   timed in `func`, where the tables are complete (run 029). The flat check reads sign-off's copies.
@@ -125,7 +128,7 @@ The margins and their derivation are in `doc/clocking.rst` (Hold repair), the st
 
 | Release | Commit | Command |
 |---|---|---|
-| 1.3 | `b131f76` (top not signed off) | `make signoff`, then `make release` and `make handoff` on the same build (run 032) |
+| 1.3 | `bf6ef09` (sign-off, run 036) | `make signoff`, then `make release` and `make handoff` on the same build (runs 036 to 038) |
 | 1.2 | `3a36a9b` (sign-off, run 026), `833386c` (release, run 028) | `make signoff`, `make release` and `make handoff` on one of those commits; the flow inputs are equal |
 | 1.1 | `23fa772` | `make release` there (it rebuilds 1.0 and applies the 1.1 ECO) |
 | 1.0 | `dbd7e5a` | `make release` there |
