@@ -53,3 +53,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 033,fcb_top,development,func,10.5,,6.8,,,,,"top flow after run 032 on its build: spine stages in regions, tap nets split by side, ports buffered again after setup repair, port ECO twice with an 18 ps setup goal; latest clock group 1,217.8 ps before the balance (run 032: 1,326.2); epoch +10.5 ps setup SS, +6.8 ps hold FF; 19,781 cells added"
 034,both,signoff,all,,,,,,,,"make signoff of 1210cff on a clean clone, stopped when its machine shut down during the top's sign-off, after SIGNOFF PASS fcb_part; no reports kept"
 035,both,signoff,all,10.5,,6.8,,0,8174.9,,"make signoff of e41aa0d on a clean clone: SIGNOFF PASS fcb_part (28, figures of run 032); fcb_top failed only clocks (16 registers of one local group at 84.8 ps of clock edge at TT, limit 60); top 3,094.4 um2, 19,781 cells added, 193.35 mW, drop 1.13%; own checks and flat timing pass"
+036,both,signoff,all,5.5,,10.4,,0,8174.9,,"make signoff of bf6ef09 on a clean clone (88 min): SIGNOFF PASS fcb_part (28) and fcb_top (29); top 3,127.4 um2, 19,907 cells added, 193.85 mW, drop 1.13%; epoch +5.5 ps setup SS, +10.4 ps hold FF; own checks and flat timing pass; mean clk arrival 1.246 ns at SS, 14 ps under its window"
+037,both,release,all,5.5,,10.4,,0,8174.9,,"make release on the build of run 036: SIGNOFF PASS fcb_part (29); the top's half ran again after run 036's top record rows were committed (dcfc432): SIGNOFF PASS fcb_top (30), goals and record passing, figures equal run 036"
+038,both,handoff,all,5.5,,6.1,,,,,"make handoff HANDOFF_RUN=036 on the build of run 036 (45 s): views of both levels, pin, scan, flat and drop reports; committed tables changed only in their run number"

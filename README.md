@@ -14,11 +14,13 @@ memory BIST and scan.
 
 Release 1.3 (area recovery) is **signed off**: `make signoff` on a clean clone of `bf6ef09` (run 036)
 ended in SIGNOFF PASS at both levels (28 and 29 checks passed), with the project's own checks and the flat
-timing on sign-off's parasitics passing. `make release` on the same build (run 037) had passed the partition and was running the top when this was written; `make handoff` had not run. Two goals of the release are missed and listed under
+timing on sign-off's parasitics passing. `make release` on the same build passed at both levels (run 037: 29 and 30 checks, record and goals included), and `make handoff` wrote the hand-off views and reports (run 038). Two goals of the release are missed and listed under
 open items: the `epoch` window's setup and the boundary clock phase. Releases 1.2 (`3a36a9b`, run 026;
 release run 028), 1.1 (`23fa772`) and 1.0 (`dbd7e5a`) stay signed off and buildable (`doc/releases.rst`).
 `signoff/pending` is empty. Figures below name the run that made them, and each run's record in `runs/`
-names its commit. The partition's layout and figures are the same in runs 032, 035 and 036.
+names its commit. The partition's layout and figures are the same in runs 032, 035 and 036. `make ci`
+passed (12 of 12 steps) on `e41aa0d`; the commits since change the top's clock tree script, which CI does
+not run, and documents and records.
 
 ## Targets and results
 
@@ -53,7 +55,7 @@ TAPS 12, ports, partition outline, pins and pin order, macro placement, top floo
 13,326 buffers on data nets of a partition against 12,777 flops, three quarters of them on scan links, and
 built every short path for about 30 ps of hold against the 10 ps that the specification asks.
 
-Run 036 (`make signoff` of `bf6ef09`, clean clone): SIGNOFF PASS `fcb_part` (28) and `fcb_top` (29); own checks and flat timing pass.
+Run 036 (`make signoff` of `bf6ef09`, clean clone): SIGNOFF PASS `fcb_part` (28) and `fcb_top` (29); own checks and flat timing pass. Run 037 (`make release` on that build): SIGNOFF PASS at both levels (29 and 30). Run 038: `make handoff`.
 
 - Each level's scan chains are stitched again by clock leaf once its tree is built, so that a link joins
   flops of one leaf and needs no hold buffer.
