@@ -19,8 +19,7 @@ open items: the `epoch` window's setup and the boundary clock phase. Releases 1.
 release run 028), 1.1 (`23fa772`) and 1.0 (`dbd7e5a`) stay signed off and buildable (`doc/releases.rst`).
 `signoff/pending` is empty. Figures below name the run that made them, and each run's record in `runs/`
 names its commit. The partition's layout and figures are the same in runs 032, 035 and 036. `make ci`
-passed (12 of 12 steps) on `e41aa0d`; the commits since change the top's clock tree script, which CI does
-not run, and documents and records.
+passed (12 of 12 steps) on `be0c5df` from an empty build.
 
 ## Targets and results
 
