@@ -267,12 +267,14 @@ each ps they give at FF. A stage of its own after the hold rounds (``flow/fcb_to
 every scenario and ``epoch`` input path at SS, TT and FF, one session a corner, on the parasitics that
 sign-off extracts. Each step moves the path's cells to SLVT, whose delay changes less between corners, and
 replaces its hold buffers one by one with the SLVT delay cell HB2xp67, then with HB3xp67 and HB4xp67. A path
-whose hold at TT or FF is under 10 ps, or, from release 1.3, whose setup at SS is under 15 ps (release 1.2's
-narrowest window, +13.6 ps, rounded up), takes the step with the largest least margin over 10 ps of setup
-and 10 ps of hold. Up to release 1.2 it took the first step with both margins, and setup alone changed no
-path. In release 1.3's first layouts 34 scenario paths kept 10.8 to 14.8 ps of setup at SS with 20 ps or
-more of hold at FF, and their own steps gave both sides more. Hold buffers
-inside a unit count as well as those of the top, and a path that no step improves is left as it was.
+whose hold at TT or FF is under 10 ps, or whose setup at SS is under 18 ps, takes the step with the largest
+least margin over 10 ps of setup and 10 ps of hold. Up to release 1.2 it took the first step with both
+margins, and setup alone changed no path. The setup goal of 18 ps keeps release 1.2's narrowest window
+(+13.6 ps) after the stage's own routing. In release 1.3's first layouts 34 scenario paths kept 10.8 to
+14.8 ps of setup at SS with 20 ps or more of hold at FF, and their own steps gave both sides more, while
+the paths left as they were lost 0.7 to 2.8 ps of setup when the changed nets were routed again. Hold
+buffers inside a unit count as well as those of the top, and a path that no step improves is left as it
+was.
 
 Port budgets
 ------------

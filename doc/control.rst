@@ -127,8 +127,9 @@ nanoseconds of slack, and a second register would add a ring cycle at every node
 
 The node tracks the frame from its header beat (frame flag high) through the address and data beats.
 A header beat always starts a new frame, and a frame cut short by another header is dropped by the
-node. Only a frame whose header names this node (``{1'b0, part_id}``) is changed, and only as the
-following table gives. Every other beat leaves the node unchanged.
+node and leaves its lost flag unchanged. Only a frame whose header names this node
+(``{1'b0, part_id}``) is changed, and only as the following table gives. Every other beat leaves the
+node unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +196,10 @@ the outcome of every request around both resets.
 Clock crossing
 ~~~~~~~~~~~~~~
 
-The ring side crosses each request into ``clk`` with a four-phase request and acknowledge handshake.
-The ring side holds the write flag, the address and the write data in registers and then raises
-``req``. The ``clk`` side sees ``req`` through a ``sync_2ff``, performs the access in the cycle after,
+The ring side crosses each request into ``clk`` with a four-phase request and acknowledge handshake. The
+ring side holds the write flag, the address and the write data in registers and then raises ``req``. The
+``clk`` side sees ``req`` through a ``sync_2ff`` and performs the access in the first cycle in which the
+synchronized ``req`` is high, the cycle that ends with the third ``clk`` edge after ``req`` rises. It
 captures the read data and an error flag and raises ``ack``, and holds them until ``req`` falls. The
 ring side sees ``ack`` through a ``sync_2ff``, takes the read data, and drops ``req``. The ``clk`` side
 then drops ``ack``. The crossing is in progress while ``req`` or the synchronized ``ack`` is high. The
@@ -261,8 +263,9 @@ Resets of the node
      - ``SCRATCH`` and the MBIST results return to their reset values. A request that reaches it during
        the reset is absorbed and never performed.
    * - ``ring_rst_n`` alone
-     - returns to idle. The output beat is idle during the reset, so frames in the node are lost. The
-       held read value is dropped, a partly received frame is forgotten, and the lost flag is set.
+     - returns to idle. The output beat is idle (frame flag low, data 0) during the reset, so frames in
+       the node are lost. The held read value is dropped, a partly received frame is forgotten, and
+       the lost flag is set.
      - keeps its registers. A request already launched completes (a write is performed), and the
        ring side treats the crossing as in progress until ``ack`` has fallen.
 
@@ -972,11 +975,11 @@ that register loads, and the result is registered twice more before it is record
 the macro's bit in ``BIST_FAIL_MACRO``. The first failing read of the run is recorded in
 ``BIST_FAIL_ADDR``, and where several macros fail first in the same cycle the lowest index is kept.
 
-``bist_done`` and ``bist_fail`` are levels. ``bist_done`` rises once the test and the init pass are
-both over and stays high until the next ``bist_start`` or reset. ``bist_fail`` rises with the first
-failure and stays high with it, and is final when ``bist_done`` is high. ``bist_start`` and ``rst_n``
-clear both, and the fail registers. MBIST leaves every macro at zero, so the host configures the
-partition again after a run and gives an epoch.
+``bist_done`` and ``bist_fail`` are levels. ``bist_done`` rises once the test and the init pass are both
+over and stays high until the next ``bist_start`` or reset. After a reset it stays low until a run ends.
+``bist_fail`` rises with the first failure and stays high with it, and is final when ``bist_done`` is
+high. ``bist_start`` and ``rst_n`` clear both, and the fail registers. MBIST leaves every macro at zero,
+so the host configures the partition again after a run and gives an epoch.
 
 Memory wrappers
 ---------------

@@ -294,8 +294,8 @@ a node from 0 to 8 now clears its flag.
 
 A header that leaves with clean flags shows only that the node took the request. A status frame whose
 header reaches the node 6 ring cycles or more after the request's header (the second frame after it when
-frames are sent back to back) returns error clear only if every request before it was performed. The
-host uses the flag as follows.
+frames are sent back to back) returns error clear only if every request before it that was not cut
+short by another header was performed. The host uses the flag as follows.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +314,7 @@ host uses the flag as follows.
        lost. Repeat every read still waiting for a collect, and every write sent since the last clean
        status read of its node.
    * - in normal operation
-     - optional. A status read that returns error clear confirms every request to that node that
-       reached it 6 ring cycles or more before the status header.
+     - optional. A status read that returns error clear confirms the requests before it, as above.
 
 *Interface specification* (Register ring) gives the outcome of each request around both resets. A
 ``clk`` reset loses requests whose headers reach the node in ring cycles f-3 to f+1 (f+2 when a

@@ -61,8 +61,8 @@ What each reset does alone:
 
 Each pin passes a two-flop synchronizer and then registers of equal depth to every user, so a reset
 takes effect a fixed number of edges after the pin. Edges below are rising edges, and edge 1 is the
-first edge of that clock that samples the new pin level. The same counts hold when the pin falls and
-when it rises.
+first edge of that clock that samples the new pin level. A row that names no direction holds when the
+pin falls and when it rises.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,9 @@ when it rises.
      - ``clk`` edge 4 after that ``ring_clk`` edge 3
    * - ``rst_n``
      - ``clk`` reset register of every partition and of the master
+     - ``clk`` edge 5
+   * - ``rst_n`` falling
+     - ``scen_ready`` low
      - ``clk`` edge 5
 
 With ``rst_n`` high and no init pass or MBIST pending, ``scen_ready`` is therefore low from ``clk``
@@ -372,9 +375,10 @@ seen the reset by then. A performed request never sets the flag, and a refused o
 since its header already carries busy or error.
 
 A header that leaves with busy and error clear therefore shows only that the node's ring side took the
-request. The host learns that the request was performed from a status frame that returns error clear
-and whose header reaches the node in h+6 or later, where h is the cycle of the request's header. A
-performed request is always performed after the ``clk`` side has left reset, never during it.
+request. The host learns that a request whose frame was not cut short by another header was performed
+from a status frame that returns error clear and whose header reaches the node in h+6 or later, where h
+is the cycle of the request's header. A performed request is always performed after the ``clk`` side
+has left reset, never during it.
 
 A status frame reads the flag in the error bit of its header and clears it. A loss in the ring cycle
 in which a status header passes the node is not in that header. The flag stays set, and the next
@@ -394,7 +398,7 @@ The ring side of a node sees its ``clk`` reset register through a two-flop synch
 f is the ring cycle in which that register falls (``clk`` edge 5 after ``rst_n`` falls) and g the one
 in which it rises. A request is launched towards the ``clk`` side from the ring edge that opens cycle
 h+3 and is taken there three ``clk`` edges later, or four if the ``clk`` side's request synchronizer
-resolves late. Cycles f+2 to g+1 hold at least 8 ring cycles at the minimum reset length.
+resolves late.
 
 .. list-table::
    :header-rows: 1

@@ -150,9 +150,9 @@ This design has 3 (the synchronizer's two flops and the partition input).
        requests to node 8 with the error flag while it sees its ``clk`` side in reset, and passes
        every other frame.
    * - ``ring_rst_n``
-     - The ring master returns to idle, drops its held read value and outputs idle beats while in
-       reset. ``scen_ready`` is low while the ring side is in reset. Every ``clk`` register keeps
-       its value, and a crossing already launched completes.
+     - The ring master returns to idle, drops its held read value and outputs idle beats (frame flag
+       low, data 0) while in reset. ``scen_ready`` is low while the ring side is in reset. Every
+       ``clk`` register keeps its value, and a crossing already launched completes.
 
 Scenario updates
 ----------------
@@ -293,7 +293,13 @@ Q + 35.
 
 A strobe that finds no sample held leaves the port valid low for that period and flags an error. A
 sample that arrives while another is held and no strobe is due also flags an error, and the newer
-sample is kept. The port data registers keep the last released sample between strobes.
+sample is kept. The port data registers keep the last released sample between strobes and through a
+reset.
+
+When MBIST or ``rst_n`` stops the partitions, the last sample released is one whose port valid falls in
+s + 1 or in R0, where s is the cycle of ``bist_start`` at the partition input and R0 the first cycle in
+which the slice's reset register is low. A sample due at the port from s + 2 or from R0 + 1 on is
+dropped and never reaches the port data.
 
 Errors are not flagged while the partitions are busy, while an epoch's restart is pending, or in the
 restart cycle. Within that window the old schedule's samples that arrive before the restart are
@@ -326,9 +332,9 @@ MBIST controller
 A write of 1 to bit 0 of ``BIST_CTRL`` starts MBIST unless it is already running. The controller
 clears its results and first drains the update path. It holds ``scen_ready`` low for 16 cycles, so
 that the last update accepted before has reached every partition and been applied. It then issues a
-one-cycle ``bist_start`` (cycle S) and counts cycles. ``bist_done`` levels that still show the
-previous run are ignored for the first 16 cycles after S. MBIST is done when all eight ``bist_done``
-levels are high at the controller's input register. The controller then records each partition's
+one-cycle ``bist_start`` (cycle S). ``bist_done`` levels that still show the previous run are ignored
+for the first 16 cycles after S. MBIST is done when all eight ``bist_done`` levels are high at the
+controller's input register. The controller then records each partition's
 ``bist_fail`` in ``BIST_FAIL_PARTS``, sets done and the fail summary in ``BIST_STATUS`` and freezes
 ``BIST_CYCLES``.
 
@@ -381,7 +387,7 @@ Other addresses read 0, and writes to them or to read-only registers are ignored
      - ``BIST_CYCLES``
      - read
      - 0x0000
-     - cycles of the last run, saturating at 0xFFFF
+     - cycles of the last run, saturating at 0xFFFF. Counts from S while a run is in progress.
    * - 0x06
      - ``ALIGN_ERR``
      - read, write 1 to clear

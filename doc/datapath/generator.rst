@@ -296,7 +296,7 @@ Control register
 
 Bits 63:2 are ignored. A write arriving in cycle ``c`` shows on the outputs ``l1_enable`` and
 ``l2_enable`` from cycle ``c + 2``. Partition control copies them to the band run flags at each
-restart, so a write that lands before the restart cycle is taken by that restart.
+restart, so a write arriving in cycle ``c`` is taken by the first restart in cycle ``c + 3`` or later.
 
 Shared macro writes
 ~~~~~~~~~~~~~~~~~~~
