@@ -66,8 +66,9 @@ module out_align
     logic        hold_clk;
     logic        out_clk;
 
+    // the slice's reset in its first cycle drops the held sample: no valid and no port data load
     assign strobe         = running_q && (count_q == 7'(STROBE));
-    assign release_sample = strobe && held_q;
+    assign release_sample = strobe && held_q && rst_n;
 
     // sample counter, 0 in the restart cycle
     always_ff @(posedge clk) begin

@@ -51,6 +51,9 @@ step cases git diff --exit-code --stat tests/cases
 step unit_mem sh tests/unit/mem/run.sh
 step unit_mem_faults sh tests/unit/mem/run.sh faults
 
+# unit benches of the top's units
+step unit_top sh tests/unit/top/run
+
 # endpoint comparison on its committed cases, and on bad ones
 step correlation_faults make check-correlation-fault
 

@@ -5,6 +5,7 @@ module out_align_tb;
 
   localparam int PERIOD [2] = '{L1_SAMPLE_CYCLES, L2_SAMPLE_CYCLES};
   localparam int PIN    [2] = '{L1_OUT_PHASE + 1, L2_OUT_PHASE + 1};
+  localparam int RESET_CYCLES = 100;
 
   logic clk = 1'b0;
   always #0.496 clk = !clk;
@@ -48,11 +49,14 @@ module out_align_tb;
   bit          restart_at [int];
   bit          busy_at [int];
   bit          hold_at [int];
+  bit          reset_at [int];
 
   int cycle = 0;
   int last_cycle = 0;
   int failures = 0;
   int released = 0;
+  logic [31:0] last_iq [2];
+  bit          has_released [2] = '{1'b0, 1'b0};
 
   // normal schedule from a restart in q, band samples from first to last (exclusive)
   function automatic void schedule(int band, int q, int first, int last);
@@ -70,6 +74,31 @@ module out_align_tb;
     end
   endfunction
 
+  // rst_n low from r0, then busy up to the restart it returns
+  function automatic int reset_from(int r0);
+    int q;
+
+    // a valid due in r0 was registered before the reset and still leaves, the strobe in r0 releases nothing
+    for (int band = 0; band < 2; band++) begin
+      foreach (send[band][c]) begin
+        if (c >= r0) begin
+          send[band].delete(c);
+        end
+      end
+      foreach (expected[band][c]) begin
+        if (c > r0) begin
+          expected[band].delete(c);
+        end
+      end
+    end
+
+    q = r0 + RESET_CYCLES + 300;
+    mark_range(reset_at, r0, r0 + RESET_CYCLES);
+    mark_range(busy_at, r0 + 1, q - 1);
+    restart_at[q] = 1'b1;
+    return q;
+  endfunction
+
   task automatic build();
     int q1;
     int e;
@@ -78,6 +107,9 @@ module out_align_tb;
     int q3;
     int busy_start;
     int busy_end;
+    int r0;
+    int q4;
+    int q5;
 
     // reset, then busy until the first restart
     q1 = 300;
@@ -154,7 +186,23 @@ module out_align_tb;
     restart_at[q3] = 1'b1;
     schedule(0, q3, q3, q3 + 8 * PERIOD[0]);
     schedule(1, q3, q3, q3 + 8 * PERIOD[0]);
-    last_cycle = q3 + 8 * PERIOD[0] + 4;
+
+    // reset in an L1 strobe cycle with a sample held
+    r0 = q3 + PIN[0] + 2 + 8 * PERIOD[0] - 1;
+    schedule(0, q3, q3 + 8 * PERIOD[0], r0 + 2);
+    schedule(1, q3, q3 + 8 * PERIOD[0], r0 + 2);
+    q4 = reset_from(r0);
+    schedule(0, q4, q4, q4 + 8 * PERIOD[0]);
+    schedule(1, q4, q4, q4 + 8 * PERIOD[0]);
+
+    // reset in an L2 strobe cycle with a sample held
+    r0 = q4 + PIN[1] + 2 + 6 * PERIOD[1] - 1;
+    schedule(0, q4, q4 + 8 * PERIOD[0], r0 + 2);
+    schedule(1, q4, q4 + 8 * PERIOD[0], r0 + 2);
+    q5 = reset_from(r0);
+    schedule(0, q5, q5, q5 + 8 * PERIOD[0]);
+    schedule(1, q5, q5, q5 + 8 * PERIOD[0]);
+    last_cycle = q5 + 8 * PERIOD[0] + 4;
   endtask
 
   // inputs change and outputs are checked on the falling edge
@@ -177,7 +225,28 @@ module out_align_tb;
       end
     end
 
-    rst_n        = (cycle >= 0);
+    // port data keeps the last released sample, in reset too, and every valid is low in reset
+    for (int band = 0; band < 2; band++) begin
+      logic [31:0] port_iq;
+      logic        port_valid;
+      port_iq    = band ? smp_l2_iq : smp_l1_iq;
+      port_valid = band ? smp_l2_valid : smp_l1_valid;
+      if (!rst_n && port_valid === 1'b1) begin
+        $display("error: cycle %0d L%0d valid high in reset", cycle, band + 1);
+        failures++;
+      end
+      if (port_valid) begin
+        last_iq[band]      = port_iq;
+        has_released[band] = 1'b1;
+      end else if (has_released[band] && port_iq !== last_iq[band]) begin
+        $display("error: cycle %0d L%0d data %h changed with valid low, last released %h",
+                 cycle, band + 1, port_iq, last_iq[band]);
+        last_iq[band] = port_iq;
+        failures++;
+      end
+    end
+
+    rst_n        = (cycle >= 0) && !reset_at.exists(cycle);
     mark_restart = restart_at.exists(cycle + 1);
     mark_busy    = busy_at.exists(cycle + 1);
     mark_hold    = hold_at.exists(cycle + 1);
