@@ -74,23 +74,28 @@ module out_align_tb;
     end
   endfunction
 
+  // no sample sent from cut on, and none released after it
+  function automatic void stop_at(int cut);
+    for (int band = 0; band < 2; band++) begin
+      foreach (send[band][c]) begin
+        if (c >= cut) begin
+          send[band].delete(c);
+        end
+      end
+      foreach (expected[band][c]) begin
+        if (c > cut) begin
+          expected[band].delete(c);
+        end
+      end
+    end
+  endfunction
+
   // rst_n low from r0, then busy up to the restart it returns
   function automatic int reset_from(int r0);
     int q;
 
     // a valid due in r0 was registered before the reset and still leaves, the strobe in r0 releases nothing
-    for (int band = 0; band < 2; band++) begin
-      foreach (send[band][c]) begin
-        if (c >= r0) begin
-          send[band].delete(c);
-        end
-      end
-      foreach (expected[band][c]) begin
-        if (c > r0) begin
-          expected[band].delete(c);
-        end
-      end
-    end
+    stop_at(r0);
 
     q = r0 + RESET_CYCLES + 300;
     mark_range(reset_at, r0, r0 + RESET_CYCLES);
@@ -170,18 +175,7 @@ module out_align_tb;
     busy_start = q2 + 12 * PERIOD[0] + 3;
     busy_end   = busy_start + 400;
     q3         = busy_end + 1;
-    for (int band = 0; band < 2; band++) begin
-      foreach (send[band][c]) begin
-        if (c >= busy_start) begin
-          send[band].delete(c);
-        end
-      end
-      foreach (expected[band][c]) begin
-        if (c > busy_start) begin
-          expected[band].delete(c);
-        end
-      end
-    end
+    stop_at(busy_start);
     mark_range(busy_at, busy_start, busy_end);
     restart_at[q3] = 1'b1;
     schedule(0, q3, q3, q3 + 8 * PERIOD[0]);
