@@ -157,14 +157,20 @@ check-arrival: $(CELL_MODELS)
 	$(call check_sim,$(CHECKS)/fcb_top/arrival.f,arrival_tb,$(CHECKS)/fcb_top/arrival.log) \
 		|| { tail -n 20 2>/dev/null $(CHECKS)/fcb_top/arrival.log; exit 1; }
 
+# The three runs go on after a failure, so that every log is kept, and the target fails at the end.
 check-floorplan: LAYOUT_THREADS = 4
 check-floorplan:
 	mkdir -p $(CHECKS)/fcb_part $(CHECKS)/fcb_top
 	rm -f $(CHECKS)/fcb_part/floorplan.log $(CHECKS)/fcb_part/floorplan_placed.log $(CHECKS)/fcb_top/floorplan.log
-	-STAGE=3_place $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan_placed.log)
-	-STAGE=$(CHECK_STAGE) RESULTS=$(PART_RESULTS) $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan.log)
-	-STAGE=$(CHECK_STAGE) RESULTS=$(TOP_RESULTS) PART_VIEWS=$(PART_RESULTS)/views \
-		$(call layout,fcb_top,flow/checks/floorplan.tcl,$(CHECKS)/fcb_top/floorplan.log)
+	status=0; \
+	STAGE=3_place $(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan_placed.log) || status=1; \
+	STAGE=$(CHECK_STAGE) RESULTS=$(PART_RESULTS) \
+		$(call layout,fcb_part,flow/checks/floorplan.tcl,$(CHECKS)/fcb_part/floorplan.log) || status=1; \
+	STAGE=$(CHECK_STAGE) RESULTS=$(TOP_RESULTS) PART_VIEWS=$(PART_RESULTS)/views \
+		$(call layout,fcb_top,flow/checks/floorplan.tcl,$(CHECKS)/fcb_top/floorplan.log) || status=1; \
+	grep -H -E '^(FAIL|checks:)' $(CHECKS)/fcb_part/floorplan_placed.log $(CHECKS)/fcb_part/floorplan.log \
+		$(CHECKS)/fcb_top/floorplan.log; \
+	exit $$status
 
 check-targets: check-scan check-arrival check-floorplan
 	python3 scripts/checks/targets.py --cells-script flow/checks/cells.py \
@@ -211,7 +217,8 @@ check-mbist-fault: $(CELL_MODELS)
 	grep 'bist_fail high' $(FAULTS)/mbist/mbist.log
 	grep -q 'MBIST FAIL' $(FAULTS)/mbist/mbist.log
 
-# a chain of 251 flops, a chain through a partition, and an arrival log that does not exist
+# a chain of 251 flops, a chain through a partition, an arrival log that does not exist, and a top floorplan
+# log with seven failures whose channel lines are correct
 check-targets-fault:
 	mkdir -p $(FAULTS)/targets
 	! python3 scripts/checks/targets.py --chains tests/faults/scan_chains_bad.txt \
@@ -220,6 +227,13 @@ check-targets-fault:
 	grep -q '^FAIL  scan chain length: longest 251' $(FAULTS)/targets/targets.txt
 	grep -q '^FAIL  scan chain boundary' $(FAULTS)/targets/targets.txt
 	grep -q '^FAIL  arrival simulation' $(FAULTS)/targets/targets.txt
+	! python3 scripts/checks/targets.py --floorplan tests/cases/floorplan/fcb_top_failed.log \
+		> $(FAULTS)/targets/floorplan.txt
+	cat $(FAULTS)/targets/floorplan.txt
+	grep -q '^FAIL  floorplan check: 819 pins on their edges and layers' $(FAULTS)/targets/floorplan.txt
+	grep -q '^FAIL  floorplan check: u_part3 MY PLACED' $(FAULTS)/targets/floorplan.txt
+	grep -q '^FAIL  floorplan check: 82 passed, 7 failed' $(FAULTS)/targets/floorplan.txt
+	grep -q '^pass  channels between partitions: 7 channels' $(FAULTS)/targets/floorplan.txt
 
 # flat timing of both levels
 # Each mode and corner runs in a timer session of its own, on the netlists, per-corner parasitics, resolved

@@ -106,20 +106,28 @@ def floorplan(report, path):
     except OSError as error:
         report.line(False, f"floorplan check: {error}")
         return
-    if not re.search(r"^checks: \d+ failed", text, re.M):
+    name = os.path.basename(path)
+    summary = re.findall(r"^checks: (\d+) failed$", text, re.M)
+    if len(summary) != 1:
         report.line(False, f"floorplan check did not finish ({path})")
         return
+    failed = re.findall(r"^FAIL  (.*)$", text, re.M)
+    passed = re.findall(r"^pass  ", text, re.M)
+    for line in failed:
+        report.line(False, f"floorplan check: {line} ({name})")
+    report.line(int(summary[0]) == 0 and not failed and bool(passed),
+                f"floorplan check: {len(passed)} passed, {summary[0]} failed ({name})")
     utilization = re.search(r"^(pass|FAIL)  utilization ([\d.]+)%.*$", text, re.M)
     channels = re.findall(r"^(pass|FAIL)  channel (\d+-\d+) is ([\d.]+) um", text, re.M)
     later = re.search(r"^note  utilization ([\d.]+)% at (\w+)", text, re.M)
     if later:
         print(f"note  partition utilization {later.group(1)}% at {later.group(2)}, judged at placement "
-              f"({os.path.basename(path)})")
+              f"({name})")
     if not utilization and not channels and not later:
         report.line(False, f"floorplan check: neither utilization nor channels in {path}")
     if utilization:
         report.line(utilization.group(1) == "pass", f"partition utilization: {utilization.group(2)}%, planned 53% "
-                                                    f"(floorplan check, {os.path.basename(path)})")
+                                                    f"(floorplan check, {name})")
     if channels:
         widest = max(float(width) for _, _, width in channels)
         ok = all(verdict == "pass" and 0 < float(width) <= CHANNEL_LIMIT for verdict, _, width in channels)
