@@ -285,39 +285,54 @@ $(PART)/views/fcb_part.lef: $(PART)/6_final.odb $(call stamped,flow/fcb_part/abs
 		CORNERS=$$corner $(call layout,fcb_part,flow/fcb_part/abstract.tcl,$(PART)/views/abstract_$$corner.log) || exit 1; \
 	done
 
-# top abstract for the chip level, written the same way
-$(TOP)/views/fcb_top.lef: $(TOP)/6_final.odb $(call stamped,flow/fcb_top/abstract.tcl)
-	mkdir -p $(@D)
-	for corner in ss tt ff; do \
-		CORNERS=$$corner $(call layout,fcb_top,flow/fcb_top/abstract.tcl,$(TOP)/views/abstract_$$corner.log) || exit 1; \
-	done
-
 # every level to GDS
 # The top is placed against the routed partition's abstract and merges its GDS, so this one target rebuilds
 # both levels from synthesis in order.
 gds: gds-fcb_part gds-fcb_top
 
 # hand-off views
-# GDS, netlist, parasitics, the constraints as the final timing read them and the abstract (LEF and
-# Liberty for each corner), for both levels.
-# The platform's extraction has one set of rules, so the SPEF of each corner holds the same parasitics;
-# each corner gets its own file so that a corner's analysis names its own.
-# The views of an earlier hand-off are removed first, so that the folder holds only this build's.
+# GDS and netlist of both levels, with sign-off's parasitics of each corner (the files that the flat timing
+# reads). The Liberty views and the constraints of each mode are written in sessions of one corner that read
+# that corner's parasitics, so that the views and each port's reference register are those that sign-off
+# times. The top's sessions read the partition's hand-off views, so those are written first. The views of an
+# earlier hand-off are removed first, so that the folder holds only this build's.
 HANDOFF := $(BUILD)/handoff
-handoff-views: gds timing-final-fcb_part timing-final-fcb_top $(TOP)/views/fcb_top.lef
-	mkdir -p $(HANDOFF)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CORNERS := ss tt ff
+handoff_session = CORNERS=$(2) SPEF=$(HANDOFF)/$(1)_$(2).spef PART_VIEWS=$(HANDOFF) \
+	ANNOTATION=$(HANDOFF_LOGS)/$(1)_$(3)_$(2).parasitics
+handoff-views: LAYOUT_THREADS = 2
+handoff-views: gds
+	rm -rf $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS)
 	find $(HANDOFF) -maxdepth 1 -type f -delete
 	for level in fcb_part fcb_top; do \
 		cp $(FLOW)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
 		cp $(FLOW)/$$level/6_final.v $(HANDOFF)/$$level.v; \
-		for corner in ss tt ff; do \
-			cp $(FLOW)/$$level/6_final.spef $(HANDOFF)/$${level}_$$corner.spef; \
-		done; \
-		for mode in func mbist scan_shift; do \
-			cp $(FLOW)/$$level/6_final_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; \
+		for corner in $(HANDOFF_CORNERS); do \
+			spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+			test -s $$spef || { echo "missing sign-off parasitics $$spef"; exit 1; }; \
+			cp $$spef $(HANDOFF)/$${level}_$$corner.spef; \
 		done; \
 	done
 	for level in fcb_part fcb_top; do \
-		cp $(FLOW)/$$level/views/$$level.lef $(FLOW)/$$level/views/$${level}_ss.lib \
-			$(FLOW)/$$level/views/$${level}_tt.lib $(FLOW)/$$level/views/$${level}_ff.lib $(HANDOFF)/; \
+		pids=; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(call handoff_session,$${level},$${corner},views) VIEWS=$(HANDOFF) \
+				$(call layout,$$level,flow/$$level/abstract.tcl,$(HANDOFF_LOGS)/$${level}_views_$$corner.log) & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || { tail -n 20 $(HANDOFF_LOGS)/$${level}_views_*.log; exit 1; }; done; \
+	done
+	pids=; \
+	for level in fcb_part fcb_top; do \
+		for mode in func mbist scan_shift; do \
+			for corner in $(HANDOFF_CORNERS); do \
+				$(call handoff_session,$${level},$${corner},$${mode}) MODE=$$mode OUT=$(HANDOFF)/$${level}_$${mode}_$$corner.sdc \
+					$(call layout,$$level,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$${level}_$${mode}_$$corner.log) & \
+				pids="$$pids $$!"; \
+			done; \
+		done; \
+		for pid in $$pids; do wait $$pid || { tail -n 20 $(HANDOFF_LOGS)/$${level}_*_*.log; exit 1; }; done; \
+		pids=; \
 	done

@@ -7,10 +7,11 @@ HANDOFF_MODES := func scan_shift mbist
 HANDOFF_RUN ?=
 HANDOFF_PART ?= $(PART)
 HANDOFF_TOP ?= $(TOP)
-HANDOFF_SIGNOFF_PART ?= $(BUILD)/signoff/fcb_part
-HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/fcb_top
+HANDOFF_SIGNOFF_PART ?= $(HANDOFF_SIGNOFF)/fcb_part
+HANDOFF_SIGNOFF_TOP ?= $(HANDOFF_SIGNOFF)/fcb_top
 handoff_run = $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN))
-part_sdc = $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(1)/fcb_part_$(mode).sdc)
+# The pin tables read each mode's constraints at SS, where the port budgets bind.
+part_sdc = $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(1)/fcb_part_$(mode)_ss.sdc)
 
 .PHONY: handoff-reports handoff-pins handoff-scan handoff-flat handoff-ir handoff-faults handoff-pins-fault \
 	handoff-scan-fault handoff-flat-fault handoff-ir-fault

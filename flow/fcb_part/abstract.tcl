@@ -18,14 +18,19 @@ if {$stage ne "3_place"} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 source constraints/fcb_part/ports.sdc
-if {[file exists $results/$stage.spef]} {
+# parasitics
+# The hand-off views read sign-off's extraction of their corner, the top's layout the router's.
+if {[info exists ::env(SPEF)]} {
+  source flow/handoff_parasitics.tcl
+} elseif {[file exists $results/$stage.spef]} {
   read_spef $results/$stage.spef
 } else {
   estimate_parasitics -placement
 }
 
-file mkdir $results/views
-write_timing_model -library_name fcb_part_$corner $results/views/fcb_part_$corner.lib
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$results/views"}]
+file mkdir $views
+write_timing_model -library_name fcb_part_$corner $views/fcb_part_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/fcb_part.lef
+  write_abstract_lef -bloat_occupied_layers $views/fcb_part.lef
 }

@@ -14,10 +14,14 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 source constraints/fcb_top/ports.sdc
-read_spef $results/$stage.spef
 
-file mkdir $results/views
-write_timing_model -library_name fcb_top_$corner $results/views/fcb_top_$corner.lib
+# parasitics
+# The views read sign-off's extraction of their corner.
+source flow/handoff_parasitics.tcl
+
+set views $::env(VIEWS)
+file mkdir $views
+write_timing_model -library_name fcb_top_$corner $views/fcb_top_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/fcb_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/fcb_top.lef
 }
