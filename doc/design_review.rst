@@ -7,8 +7,10 @@ nodes: D17 is the case that asked for it, and D18 to D24 come from the same kind
 specification, worked cycle by cycle against the node's handshake. Release 1.2 gates the SRAM clocks and
 read registers, and D25 to D27 come from a reading of its plan against the SRAM views. Release 1.3 repairs
 hold at its cause to recover area, and D28 to D33 come from a reading of its plan with the released project
-and the sign-off command's help; D34 and D35 come from the top's failures in its first two sign-off runs. Each row gives the failing case, its severity, the fix now in the
-specification and the test or run that covers it.
+and the sign-off command's help; D34 and D35 come from the top's failures in its first two sign-off runs.
+Release 1.4 mends three faults of release 1.3, D36 to D38, in the port data, the floorplan checks and the
+hand-off views. Each row gives the failing case, its severity, the fix now in the specification and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +302,31 @@ specification and the test or run that covers it.
        synthesized one, and run 026's counts at both levels are recorded first.
      - ``make check-buffers`` with the limits of 6,326 and 22,766 (run 029 records run 026's 13,326 and
        22,766), shown failing on a truncated netlist, an unknown cell and a limit below the count
+   * - D36
+     - The slices' reset register low for the first time in a cycle in which a strobe is due with a sample
+       held (R0) cleared the next port valid but not the enable of the port data register's clock gate, so
+       in R0 + 1 ``smp_*_iq`` took the held, unreleased sample with its valid low and kept it through the
+       reset.
+     - serious
+     - The release of a sample, which is both the next valid and the gate's enable, includes the slice's
+       reset. The port data keeps the last released sample through a reset (*Top level*, Output alignment).
+     - The output alignment unit bench, with a reset in an L1 and in an L2 strobe cycle, each with a sample
+       held, checking the port data against the last released sample in every cycle; it fails on the 1.3 RTL
+   * - D37
+     - The floorplan script's exit status was ignored by ``make signoff``, and the targets check read only
+       its utilization and channel lines, so its pins, partition placement, strip, routing layers,
+       supplies, constraint gaps and chains could not fail. The top's final floorplan was judged nowhere.
+     - serious
+     - A failing floorplan run fails the floorplan check after all three runs have kept their logs, and the
+       targets check fails on any failed verdict of a floorplan log.
+     - ``make check-targets-fault`` with a top floorplan log of seven failures and correct channels
+   * - D38
+     - The hand-off SPEF of each corner was one copy of the router's extraction, both levels' timing views
+       were timed on it, and the hand-off constraints resolved each port's reference register before any
+       parasitics were read. The correlation of release 1.2 found port hold up to 42 ps apart between the
+       two extractions and the mean clock arrival 83 ps apart.
+     - serious
+     - The hand-off holds sign-off's parasitics of each corner, and the timing views and the constraints of
+       each mode are written in one session a corner on those parasitics (*Integration notes*, Hand-off
+       views).
+     - ``make handoff`` of release 1.4; every loaded driver annotated in each session

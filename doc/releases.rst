@@ -2,7 +2,7 @@ Releases
 ========
 
 Each release is a commit of this repository, and ``make release`` on that commit rebuilds and judges it.
-Release 1.3 is described in the README, and the releases before it below. From release 1.2 on, the change of
+Release 1.4 is described in the README, and the releases before it below. From release 1.2 on, the change of
 release 1.1 is part of ``rtl/`` and ``tb/``, and the ECO files that this section names for 1.1 exist only
 at commit ``23fa772`` and before.
 
@@ -32,6 +32,55 @@ Its history, by run:
 - 035: a clean run of ``e41aa0d``: the top failed only ``clocks``, the clock edge of one local group of
   registers behind a BUFx4f delay buffer; the balance now drives such a group from a BUFx12f.
 - 036: the clean run of the release commit.
+
+Its changes against release 1.2:
+
+- Each level's scan chains are stitched again by clock leaf once its tree is built, so that a link joins
+  flops of one leaf and needs no hold buffer.
+- The partition's repairs keep 7 ps of hold on the router's parasitics, the largest difference that the
+  correlation of the two extractions measured at FF (run 029), and a last loop extracts and times the layout
+  as sign-off does and puts a delay cell before any endpoint short of zero. Flat hold inside a partition
+  equals its hold alone (run 030). The HB delay cells are freed for the hold repairs of both levels.
+- A stage after detailed routing brings every SRAM clock pin within 10 ps of its 1.1 arrival at SS and FF.
+- At the top, each scenario spine stage is held in a region, a tap net with sinks on both sides of a
+  partition is split by side, the balance drives a local group's registers from a BUFx12f, input ports are
+  buffered again after setup repair, and the port ECO runs twice with a setup goal (runs 033, 035, 036).
+- Flat timing reads sign-off's netlists, per-corner parasitics and resolved top constraints, with the
+  partition's SRAM derate, in OpenSTA (run 030), and buffers are counted by cell type (``make check-buffers``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 026)
+     - 1.3 (run 036)
+   * - partition cells / added on data nets
+     - 8,986.5 um2 / 13,326
+     - 8,174.9 um2 / 3,571
+   * - partition utilization after routing
+     - 58.4%
+     - 55.4%
+   * - partition setup at SS / hold at FF
+     - +31.6 / +18.8 ps
+     - +41.5 / +6.1 ps
+   * - partition power / of which logic
+     - 23.772 / 8.782 mW
+     - 23.662 / 8.672 mW
+   * - SRAM clock arrival against 1.1, SS
+     - 0 to 42 ps early
+     - within 6.4 ps
+   * - top cells / added on data nets
+     - 3,373.65 um2 / 22,766
+     - 3,127.4 um2 / 19,907
+   * - top power at TT
+     - 194.65 mW
+     - 193.85 mW
+   * - top ``epoch`` setup at SS / hold at FF
+     - +13.6 / +6.9 ps
+     - +5.5 / +10.4 ps
+   * - flat worst setup / hold
+     - +13.6 / +4.7 ps (run 030)
+     - +5.5 / +6.1 ps
 
 Release 1.2
 -----------
