@@ -502,7 +502,9 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/`` from the build of a sign-off or
 release run. The parasitics are sign-off's own extraction of each corner, and every timing view and
-constraints file is written in a session of one corner that has read that corner's parasitics.
+constraints file is written in a session of one corner that has read that corner's parasitics. Sign-off
+extracts every corner with one set of rules, so a level's three SPEF files hold the same parasitics (run
+041) and the corners differ in their cells.
 
 .. list-table::
    :header-rows: 1

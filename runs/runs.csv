@@ -57,3 +57,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 037,both,release,all,5.5,,10.4,,0,8174.9,,"make release on the build of run 036: SIGNOFF PASS fcb_part (29); the top's half ran again after run 036's top record rows were committed (dcfc432): SIGNOFF PASS fcb_top (30), goals and record passing, figures equal run 036"
 038,both,handoff,all,5.5,,6.1,,,,,"make handoff HANDOFF_RUN=036 on the build of run 036 (45 s): views of both levels, pin, scan, flat and drop reports; committed tables changed only in their run number"
 039,both,signoff,all,18.3,,8.1,,0,8174.9,,"make signoff of 54515e6 on a clean clone (138 min): SIGNOFF PASS fcb_part (28, layout of run 036) and fcb_top (29); top 3,293.9 um2, 22,451 cells added, 193.65 mW, drop 1.13%; epoch +18.3 ps setup SS, +8.1 ps hold FF; own checks with the floorplan checks of both final layouts and flat timing pass; mean clk arrival 1.256 ns at SS, 4 ps under its window"
+040,both,release,all,18.3,,8.1,,0,8174.9,,"make release on the build of run 039 after its top record rows were committed (34b5634): SIGNOFF PASS fcb_part (29) and fcb_top (30), goals and record passing, figures equal run 039 (114 min, make ci beside it)"
+041,both,handoff,all,18.3,,6.1,,,,,"make handoff HANDOFF_RUN=039 on the build of run 039 (63 s): sign-off's SPEF of each corner, Liberty views and constraints of each mode and corner written on them, every loaded driver annotated; pin, scan, flat and drop reports; make handoff-faults passes"

@@ -14,11 +14,14 @@ memory BIST and scan.
 
 Release 1.4 is **signed off**: `make signoff` on a clean clone of `54515e6` (run 039) ended in SIGNOFF PASS
 at both levels (28 and 29 checks passed), with the project's own checks, now including the floorplan checks
-of both final layouts, and the flat timing on sign-off's parasitics passing. `make release` and `make handoff` on the same build are runs 040 and 041 (`runs/`). Releases 1.3
-(`bf6ef09`, runs 036 to 038), 1.2 (`3a36a9b`, run 026; release run 028), 1.1 (`23fa772`) and 1.0
+of both final layouts, and the flat timing on sign-off's parasitics passing. `make release` on the same build passed at both levels (run 040: 29 and
+30 checks, record and goals included), and `make handoff` wrote the hand-off views on sign-off's parasitics
+and the reports (run 041). Releases 1.3 (`bf6ef09`, runs 036 to 038), 1.2 (`3a36a9b`, run 026; release run 028), 1.1 (`23fa772`) and 1.0
 (`dbd7e5a`) stay signed off and buildable (`doc/releases.rst`). `signoff/pending` is empty. Figures below
 name the run that made them, and each run's record in `runs/` names its commit. The partition's layout and
-figures are the same in runs 032, 035, 036 and 039.
+figures are the same in runs 032, 035, 036 and 039. `make ci` (`.ci/run` with an empty HOME) passed 13 of 13
+steps on `9643829` from an empty build, beside run 040; the commits after it change documents and run
+records only.
 
 ## Targets and results
 
@@ -40,7 +43,7 @@ figures are the same in runs 032, 035, 036 and 039.
 | floorplan of both levels | pins on their edges and layers, macros and partitions in place, channels, strip, layers, supplies, no constraint gap, chains | placed partition 82 of 82 checks, final partition 73 of 73, final top 89 of 89 | `make check-floorplan`, run 039 |
 | scan chains | at most 250 flops, none across a boundary | 223 partition, 89 top | run 039 |
 | SLVT share | at most 32% of cells | 4.1% partition, 5.3% top (final netlists) | run 039 |
-| coverage, mutants | 90% of lines and branches; 85% of all mutants, 70% of control | top 99.6% / 99.3%, 90% and 80% | run 039 |
+| coverage, mutants | 90% of lines and branches; 85% of all mutants, 70% of control | partition 100% / 99.72%, 90% and 95% (run 040); top 99.6% / 99.3%, 90% and 80% (run 039) | sign-off |
 | cells, die area | 56,000 and 28,000 cells; 28,313 and 318,800 um2 | 39,479 and 7,117 synthesized; 28,312.7 and 318,800 um2 | run 039 |
 
 Every figure that rests on the SRAM views is an estimate, because those views are abstract and typical
@@ -86,9 +89,11 @@ changed netlist through the same flow, and the cause of the area was not analyse
   found. The windows are not restated, and no check judges the phase; the figure is sign-off's.
 - The top's cells added on data nets (22,451) lie 315 under their limit of 22,766 after a one-gate RTL
   change added 2,544 of them through the same flow; the flow does not bound them.
-- The hand-off constraints at SS name a reference register other than sign-off's own (run 039 layout, a
-  development build: 0.06 ps apart in arrival at the top, 0.05 ps in the partition), since both lie within a
-  fraction of a picosecond of the mean.
+- The hand-off constraints of the top at SS name a reference register other than sign-off's own, 0.06 ps
+  apart in arrival (run 041; 0.05 ps in the partition, measured on a development build of the same layout),
+  since both lie within a fraction of a picosecond of the mean.
+- Sign-off extracts every corner with one set of rules, so the hand-off's SS, TT and FF SPEF files of a
+  level are the same file (run 041); the corners differ only in their cells.
 - The floorplan lines of the targets report name each log by its file name, so the final partition's and the
   final top's both read `floorplan.log`; the level shows only in their figures.
 - The port ECO's steps are not monotonic where repairs placed HB cells, and its first pass's routed result
