@@ -336,7 +336,8 @@ one-cycle ``bist_start`` (cycle S). ``bist_done`` levels that still show the pre
 for the first 16 cycles after S. MBIST is done when all eight ``bist_done`` levels are high at the
 controller's input register. The controller then records each partition's
 ``bist_fail`` in ``BIST_FAIL_PARTS``, sets done and the fail summary in ``BIST_STATUS`` and freezes
-``BIST_CYCLES``.
+``BIST_CYCLES``. These show from the cycle after the one in which the last done level is seen
+(S + 5,386).
 
 ``BIST_CYCLES`` holds the number of cycles from S to the cycle in which the last done level is seen.
 The partitions raise ``bist_done`` in cycle S + 3 + 5,379 and the return path adds 3, so the
@@ -387,7 +388,8 @@ Other addresses read 0, and writes to them or to read-only registers are ignored
      - ``BIST_CYCLES``
      - read
      - 0x0000
-     - cycles of the last run, saturating at 0xFFFF. Counts from S while a run is in progress.
+     - cycles of the last run, saturating at 0xFFFF. While a run is in progress a read performed in cycle m
+       returns m - S - 1, and 0 up to S + 1.
    * - 0x06
      - ``ALIGN_ERR``
      - read, write 1 to clear
