@@ -232,7 +232,7 @@ check-targets-fault:
 	cat $(FAULTS)/targets/floorplan.txt
 	grep -q '^FAIL  floorplan check: 819 pins on their edges and layers' $(FAULTS)/targets/floorplan.txt
 	grep -q '^FAIL  floorplan check: u_part3 MY PLACED' $(FAULTS)/targets/floorplan.txt
-	grep -q '^FAIL  floorplan check: 82 passed, 7 failed' $(FAULTS)/targets/floorplan.txt
+	grep -q '^FAIL  floorplan check: 82 passed, 7 failed (floorplan/fcb_top_failed.log)' $(FAULTS)/targets/floorplan.txt
 	grep -q '^pass  channels between partitions: 7 channels' $(FAULTS)/targets/floorplan.txt
 
 # flat timing of both levels

@@ -106,7 +106,8 @@ def floorplan(report, path):
     except OSError as error:
         report.line(False, f"floorplan check: {error}")
         return
-    name = os.path.basename(path)
+    # the level's folder and the file, since the final partition's and the final top's logs share a file name
+    name = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(path))), os.path.basename(path))
     summary = re.findall(r"^checks: (\d+) failed$", text, re.M)
     if len(summary) != 1:
         report.line(False, f"floorplan check did not finish ({path})")
