@@ -77,7 +77,13 @@ set row_middle [expr {([lindex $pin_x 0] + [lindex $pin_x 7]) / 2}]
 
 set clk_y [expr {$part_top + 0.35 * ($channel_top - $part_top)}]
 set ring_y [expr {$part_top + 0.65 * ($channel_top - $part_top)}]
-set clk_root [build_trunk clk BUFx16f_ASAP7_75t_R [trunk_points [pin_y clk] $clk_y 8.0 $row_middle 150.0]]
+# The clk trunk begins with a phase stage, a buffer 6 um from the pin, which sets the boundary clock phase
+# (clocking document) without changing the distribution below. With it the trunk's end came 11 ps later at SS
+# and the mean clk arrival at the top's registers 1.287 ns, against 1.247 ns without it, on the port stage's
+# parasitics (run 042, flow/fcb_top/phase_measure.tcl); the balance below gave the rest.
+set clk_points [trunk_points [pin_y clk] $clk_y 8.0 $row_middle 150.0]
+set clk_points [linsert $clk_points 0 [list 8.0 [expr {[pin_y clk] + 6.0}]]]
+set clk_root [build_trunk clk BUFx16f_ASAP7_75t_R $clk_points]
 set ring_root [build_trunk ring_clk BUFx6f_ASAP7_75t_R [trunk_points [pin_y ring_clk] $ring_y 10.0 \
   [expr {$row_middle + 2.0}] 100.0]]
 puts "trunks: clk to $clk_root, ring_clk to $ring_root"
