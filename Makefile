@@ -40,6 +40,7 @@ signoff: gds | $(BUILD)
 	wait $$checks || status=1; \
 	wait $$flat || status=1; \
 	cat $(BUILD)/own_checks.log $(BUILD)/flat_checks.log; \
+	$(MAKE) check-phase || status=1; \
 	exit $$status
 
 # the release bars on both levels; the partition first, since the top reads the partition's power from its run

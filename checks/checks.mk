@@ -21,14 +21,15 @@ TOP_SYNTH ?= $(BUILD)/flow/fcb_top/synth.v
 .PHONY: checks check-scan check-scan-part check-scan-top check-xprop check-xprop-rtl-part check-xprop-rtl-top \
 	check-xprop-synth-part check-xprop-synth-top check-xprop-netlist-part check-xprop-netlist-top check-mbist \
 	check-arrival check-floorplan check-targets check-faults check-scan-fault check-xprop-fault \
-	check-mbist-fault check-targets-fault
+	check-mbist-fault check-targets-fault check-phase check-phase-fault
 
 checks: check-scan check-xprop check-mbist check-targets check-bumps check-pins check-macro-clock check-edges check-buffers
 check-scan: check-scan-part check-scan-top
 check-xprop: check-xprop-rtl-part check-xprop-rtl-top check-xprop-synth-part check-xprop-synth-top \
 	check-xprop-netlist-part check-xprop-netlist-top
-check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-bumps-fault \
-	check-pins-fault check-edges-fault check-macro-clock-fault check-buffers-fault check-correlation-fault
+check-faults: check-scan-fault check-xprop-fault check-mbist-fault check-targets-fault check-phase-fault \
+	check-bumps-fault check-pins-fault check-edges-fault check-macro-clock-fault check-buffers-fault \
+	check-correlation-fault
 
 # cell models
 # Zero-delay models written from the slow-corner Liberty of the three thresholds. Flops and latches update
@@ -234,6 +235,26 @@ check-targets-fault:
 	grep -q '^FAIL  floorplan check: u_part3 MY PLACED' $(FAULTS)/targets/floorplan.txt
 	grep -q '^FAIL  floorplan check: 82 passed, 7 failed (floorplan/fcb_top_failed.log)' $(FAULTS)/targets/floorplan.txt
 	grep -q '^pass  channels between partitions: 7 channels' $(FAULTS)/targets/floorplan.txt
+
+# boundary clock phase
+# The mean clk arrival that sign-off reports at each corner for the top, against the clocking document's
+# windows. It reads the top's finished sign-off report, so make signoff runs it after the top's run.
+check-phase:
+	mkdir -p $(CHECKS)
+	python3 scripts/checks/phase.py $(BUILD)/signoff/fcb_top/report.json | tee $(CHECKS)/phase.txt; \
+		exit $${PIPESTATUS[0]}
+
+# run 039's figures (SS 4 ps under its window) and a report without the TT figure must each fail
+check-phase-fault:
+	mkdir -p $(FAULTS)/phase
+	! python3 scripts/checks/phase.py tests/cases/phase/fcb_top_run039.json > $(FAULTS)/phase/run039.txt
+	cat $(FAULTS)/phase/run039.txt
+	grep -q '^FAIL  boundary clock phase SS: mean clk arrival 1.2558 ns' $(FAULTS)/phase/run039.txt
+	grep -q '^pass  boundary clock phase TT' $(FAULTS)/phase/run039.txt
+	! python3 scripts/checks/phase.py tests/cases/phase/fcb_top_no_tt.json > $(FAULTS)/phase/no_tt.txt
+	cat $(FAULTS)/phase/no_tt.txt
+	grep -q '^FAIL  boundary clock phase TT: no figure' $(FAULTS)/phase/no_tt.txt
+	grep -q '^pass  boundary clock phase SS' $(FAULTS)/phase/no_tt.txt
 
 # flat timing of both levels
 # Each mode and corner runs in a timer session of its own, on the netlists, per-corner parasitics, resolved

@@ -57,6 +57,9 @@ step unit_top sh tests/unit/top/run
 # endpoint comparison on its committed cases, and on bad ones
 step correlation_faults make check-correlation-fault
 
+# boundary clock phase check on bad reports
+step phase_faults make check-phase-fault
+
 # benches and layout side by side
 # The top bench takes 7 cores. The partition bench and then the partition's chain take the other 8, which
 # is what each layout run uses, so the two lanes never ask for more than the machine's 15 cores.
