@@ -35,19 +35,19 @@ fcb_part_eco,wire_length_um,312174
 fcb_top,bench_l1_cycles_per_sample,56
 fcb_top,bench_l2_cycles_per_sample,72
 fcb_top,bench_mbist_cycles,5385
-fcb_top,cell_area_um2,3293.86
+fcb_top,cell_area_um2,3239.98
 fcb_top,core_area_um2,311454
 fcb_top,die_area_um2,318800
 fcb_top,excepted_endpoints,3106
 fcb_top,exceptions,22
-fcb_top,hold_slack_ns,0.00806
+fcb_top,hold_slack_ns,0.004757
 fcb_top,max_delays_ns,10.992
 fcb_top,period_ns,0.992
-fcb_top,power_mw,193.653
-fcb_top,setup_slack_ns,0.018336
+fcb_top,power_mw,194.281
+fcb_top,setup_slack_ns,0.016958
 fcb_top,synth_cells,7117
 fcb_top,timed_endpoints,23820
-fcb_top,wire_length_um,720055
+fcb_top,wire_length_um,713671
 fcb_top_eco,bench_l1_cycles_per_sample,56
 fcb_top_eco,bench_l2_cycles_per_sample,72
 fcb_top_eco,bench_mbist_cycles,5385
