@@ -238,10 +238,11 @@ distribution (run 014: a wider rule on every trunk net, other repeater spacings,
 most 42 ps from the SS mean and lost the ``epoch`` window, so it was dropped. A later tree must keep its
 mean in these windows, or the neighbouring blocks follow the new values.
 
-Release 1.4's tree does not at SS: sign-off measured 1.256, 0.961 and 0.782 ns at SS, TT and FF (run
-039), 4 ps under the SS window and inside the others. Release 1.3 measured 1.246, 0.956 and 0.779 ns (run
-036), and the run before it on the same flow but for the balance's local delay cells 1.261, 0.968 and
-0.789 ns (run 035). The values above are not restated; the miss is an open item of the release.
+The clk trunk begins with a phase stage, one BUFx16f 6 um from the pin, and sign-off measured 1.298, 0.992
+and 0.806 ns at SS, TT and FF (run 043). ``make check-phase`` judges these three figures against the windows
+after each ``make signoff``. The stage itself adds about 11 ps at the trunk's end at SS; where the phase
+ends is also set by the balance, which aims every group at the latest one (run 042). Every 10 ps of phase
+costs the ``epoch`` window about 1 ps on each side (see below).
 
 ``ring_clk`` has its own phase: its mean arrival at the top's ring registers was 0.974, 0.711 and 0.560 ns
 at SS, TT and FF in sign-off run 015 (0.905, 0.660 and 0.518 ns in run 011, before the new mesh), and the

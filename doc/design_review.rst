@@ -9,7 +9,8 @@ read registers, and D25 to D27 come from a reading of its plan against the SRAM 
 hold at its cause to recover area, and D28 to D33 come from a reading of its plan with the released project
 and the sign-off command's help; D34 and D35 come from the top's failures in its first two sign-off runs.
 Release 1.4 mends three faults of release 1.3, D36 to D38, in the port data, the floorplan checks and the
-hand-off views. Each row gives the failing case, its severity, the fix now in the specification and the
+hand-off views. Release 1.5 adds D39, the top's boundary clock phase, and D40, a gap in the register map.
+Each row gives the failing case, its severity, the fix now in the specification and the
 test or run that covers it.
 
 .. list-table::
@@ -330,3 +331,21 @@ test or run that covers it.
        each mode are written in one session a corner on those parasitics (*Integration notes*, Hand-off
        views).
      - ``make handoff`` of release 1.4; every loaded driver annotated in each session
+   * - D39
+     - The top's mean ``clk`` arrival at SS was 1.256 ns in release 1.4 and 1.246 ns in 1.3, under the
+       window of 1.26 to 1.32 ns to which the neighbouring blocks clock their registers, and no check
+       judged it, so a tree change could move the phase out of its window unseen.
+     - serious
+     - The clk trunk begins with a phase stage, and ``make signoff`` judges sign-off's mean arrival at SS,
+       TT and FF against the windows (*Clocking and boundary timing*, Boundary clock phase).
+     - ``make check-phase`` on run 043 (1.298, 0.992 and 0.806 ns); ``make check-phase-fault`` fails on
+       1.4's figures
+   * - D40
+     - ``BIST_CYCLES`` was said to count from S while a run is in progress, which allows a read in cycle m
+       to return m - S or m - S - 1, and the MBIST controller section allowed done to show in the cycle in
+       which the last done level is seen or the one after.
+     - minor
+     - A read in cycle m of a run returns m - S - 1, and 0 up to S + 1; done, the fail summary,
+       ``BIST_FAIL_PARTS`` and the frozen count show from S + 5,386 (*Top level*, MBIST controller and
+       Register map).
+     - The MBIST controller's RTL, read against both sentences; no bench reads ``BIST_CYCLES`` during a run

@@ -4,15 +4,15 @@ Integration notes
 roatan-fcb is a strip of 1,490.832 x 213.840 um between the scenario processor on its north edge and the
 DAC serializers on its south edge. Scenario updates enter at the middle of the north edge, and each
 partition's two sample streams leave on the south edge below that partition. The clocks, resets, epoch,
-register ring and scan ports use the west edge. Release 1.4 is signed off at both levels: one ``make
-signoff`` from a clean checkout (run 039) ended in SIGNOFF PASS for ``fcb_part`` and for ``fcb_top``, and
-the figures below are release 1.4's. Its mean ``clk`` arrival is 4 ps under the boundary clock phase
-window at SS (see *Clocking and boundary timing*). Ports, formats and registers are specified in
+register ring and scan ports use the west edge. Release 1.5 is signed off at both levels: one ``make
+signoff`` from a clean checkout (run 043) ended in SIGNOFF PASS for ``fcb_part`` and for ``fcb_top``, and
+the figures below are release 1.5's. Its mean ``clk`` arrival is 1.298, 0.992 and 0.806 ns at SS, TT and FF,
+inside the boundary clock phase windows (see *Clocking and boundary timing*). Ports, formats and registers are specified in
 *Interface specification*, and every figure below names the run that made it.
 
 .. figure:: images/fcb_top_routed.png
 
-   The routed top of run 039, west end on the left.
+   The routed top of run 043, west end on the left.
 
 Outline and pins
 ----------------
@@ -458,11 +458,11 @@ it is selected, so its view's clock energy counts only on those edges.
    * - ``fcb_part``
      - 23.66 mW
      - 14.99 mW in the seven SRAMs (10.5 mW of it the requirements' 1.5 mW a macro), 8.67 mW in the logic
-     - 039
+     - 043
    * - ``fcb_top``
-     - 193.65 mW
+     - 194.28 mW
      - 189.3 mW in the eight partitions, the rest in the top's own logic (1.2: 194.65 mW, run 026)
-     - 039
+     - 043
 
 Release 1.1 drew 40.41 mW a partition and 327.48 mW at the top (run 021). The SRAM part of the saving rests
 on the abstract view, which charges a deselected clock edge like an access. A compiled SRAM spends less on
@@ -491,9 +491,9 @@ specification, Power).
      - about 468 mA a rail at TT, 42.5 mA a bump
 
 The top's grid has 2 um M8 and M9 straps, one of each rail every 6 um, and reaches the partitions' M6
-supply pins through M7 straps. It was sized for release 1.1's 468 mA a rail, and with release 1.4's
-power its static drop at TT is 1.13% of a rail in sign-off (run 039; 1.2: 1.14%), against the top's 2.2%,
-and a partition's own drop is 0.26% (run 039; 1.2: 0.20%, 1.1: 0.71%). A bump array of another
+supply pins through M7 straps. It was sized for release 1.1's 468 mA a rail, and with release 1.5's
+power its static drop at TT is 1.13% of a rail in sign-off (run 043; 1.2: 1.14%), against the top's 2.2%,
+and a partition's own drop is 0.26% (run 043; 1.2: 0.20%, 1.1: 0.71%). A bump array of another
 pitch, pad or place changes these figures, and the drop must then be analysed again
 (``make ir-estimate`` with the new points in ``scripts/power/bumps.py``).
 
@@ -542,7 +542,7 @@ estimates. Cycle counts, reset edges and register maps come from the RTL and do 
    * - timing of every path to or from a macro pin, in the partition (run 009) and through the partition's
        timing views at the top (run 015)
      - the typical Liberty view, used at SS and FF with a 10% derate
-   * - the SRAMs' 14.99 mW of each partition's 23.66 mW (run 039), so about 120 mW of the top's power,
+   * - the SRAMs' 14.99 mW of each partition's 23.66 mW (run 043), so about 120 mW of the top's power,
        and the SRAM part of release 1.2's saving
      - sign-off adds the requirements' 1.5 mW for each active SRAM to the view's own power, which charges
        1.345 pJ on each clock edge the macro receives, selected or not (0.36 to 1.28 mW a macro with the

@@ -2,9 +2,55 @@ Releases
 ========
 
 Each release is a commit of this repository, and ``make release`` on that commit rebuilds and judges it.
-Release 1.4 is described in the README, and the releases before it below. From release 1.2 on, the change of
+Release 1.5 is described in the README, and the releases before it below. From release 1.2 on, the change of
 release 1.1 is part of ``rtl/`` and ``tb/``, and the ECO files that this section names for 1.1 exist only
 at commit ``23fa772`` and before.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``54515e6``, signed off by ``make signoff`` from a clean clone (run 039: SIGNOFF PASS
+``fcb_part``, 28 passed, and ``fcb_top``, 29 passed). ``make release`` on the same build passed the release
+bars (run 040, after the top's record rows were committed in ``34b5634``), and ``make handoff`` wrote the
+views and reports (run 041). It keeps the ports, pins, floorplan, layout flow and locked benches of 1.3, and
+mends three faults of 1.3 (design review D36 to D38). Its mean ``clk`` arrival at SS, 1.256 ns, was 4 ps
+under the boundary clock phase window.
+
+Its changes against release 1.3:
+
+- Output alignment: the release of a sample, which is the next valid and the enable of the port data's clock
+  gate, includes the slice's reset, so the port data keeps the last released sample through a reset. The
+  output alignment unit bench checks this with a reset in an L1 and in an L2 strobe cycle, and fails on the
+  1.3 RTL.
+- Floorplan checks: a failing run of the floorplan script fails ``make signoff`` once all three runs have
+  kept their logs, and the targets check fails on any failed verdict of a floorplan log.
+- Hand-off: sign-off's parasitics of each corner and level are handed off, and the Liberty views and the
+  constraints of each mode and corner are written in one session a corner on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (run 036)
+     - 1.4 (run 039)
+   * - top cells / added on data nets
+     - 3,127.4 um2 / 19,907
+     - 3,293.9 um2 / 22,451
+   * - top power at TT / of which clock
+     - 193.85 / 3.27 mW
+     - 193.65 / 3.09 mW
+   * - top ``epoch`` setup at SS / hold at FF
+     - +5.5 / +10.4 ps
+     - +18.3 / +8.1 ps
+   * - mean ``clk`` arrival at the top, SS / TT / FF
+     - 1.246 / 0.956 / 0.779 ns
+     - 1.256 / 0.961 / 0.782 ns
+   * - top wire, utilization after routing
+     - 701,899 um, 73.8%
+     - 720,055 um, 73.8%
+   * - partition
+     - run 036
+     - equal
 
 Release 1.3
 -----------

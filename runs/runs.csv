@@ -59,3 +59,7 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 039,both,signoff,all,18.3,,8.1,,0,8174.9,,"make signoff of 54515e6 on a clean clone (138 min): SIGNOFF PASS fcb_part (28, layout of run 036) and fcb_top (29); top 3,293.9 um2, 22,451 cells added, 193.65 mW, drop 1.13%; epoch +18.3 ps setup SS, +8.1 ps hold FF; own checks with the floorplan checks of both final layouts and flat timing pass; mean clk arrival 1.256 ns at SS, 4 ps under its window"
 040,both,release,all,18.3,,8.1,,0,8174.9,,"make release on the build of run 039 after its top record rows were committed (34b5634): SIGNOFF PASS fcb_part (29) and fcb_top (30), goals and record passing, figures equal run 039 (114 min, make ci beside it)"
 041,both,handoff,all,18.3,,6.1,,,,,"make handoff HANDOFF_RUN=039 on the build of run 039 (63 s): sign-off's SPEF of each corner, Liberty views and constraints of each mode and corner written on them, every loaded driver annotated; pin, scan, flat and drop reports; make handoff-faults passes"
+042,fcb_top,development,func,17.0,,4.8,,,3240.0,,"phase stages at the clk trunk's start on a copy of run 039's build: 3 stages 1,314.4 ps mean at SS, epoch +9.6 / +4.6 ps; 2 stages 1,301.5 / 995.5 / 809.3 ps, +12.0 / +2.3 ps; 1 stage 1,287.4 / 983.1 / 798.4 ps, +17.0 / +4.8 ps, 21,239 cells added; one stage committed (b780b78)"
+043,both,signoff,all,17.0,,4.8,,0,8174.9,,"make signoff of b780b78 on a clean clone (166 min): SIGNOFF PASS fcb_part (28) and fcb_top (29); top 3,240.0 um2, 21,239 cells added, 194.28 mW; epoch +17.0 ps setup SS, +4.8 ps hold FF; own checks and flat timing pass; mean clk arrival 1.298 / 0.992 / 0.806 ns, make check-phase passes"
+044,both,handoff,all,17.0,,4.8,,,,,"make handoff HANDOFF_RUN=043 on the build of run 043 (83 s) and make handoff-faults pass; tables changed only in their run number"
+045,both,release,all,,,,,,,,"make release on the build of run 043: SIGNOFF PASS fcb_part (29); the top's half stopped in drc so that the session could land, not judged; make ci 14 of 14 beside it"
